@@ -1,0 +1,126 @@
+.. ============================================================================
+.. design_review.rst : review findings against the plan and their cover
+.. ============================================================================
+
+=================================
+Eryngium-DMAP design review table
+=================================
+
+1. Findings
+===========
+
+The plan was reviewed by reading, before design work, by working concrete
+cases through it. Each finding below has a failing case that was shown on the
+plan, and the plan and the specification were corrected for every one. The
+last column names the testbench run (``+test=NAME`` of ``tb/dmap_tb.sv``) or
+the layout run that covers it. DR-13 to DR-17 come from a second reading of
+the plan, done the same way.
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - A forbidden beat at an odd cycle delays word r in SRAM A to c+2, so one ``llr_gap`` costs two beats and the FIFO overflows after about 6,800 cycles of mixed traffic.
+     - A read-ahead buffer per column, filled in each SRAM's read phase (sized again by DR-15).
+     - ``gaps``, ``workload``
+   * - DR-02
+     - high
+     - A column-wide gearbox puts symbol 1's LLR 0 on group 0's pins and shifts every later Gray word by 10 LLRs.
+     - One gearbox per symbol position, packing 7 or 8 LLRs into that position's own 32-bit slice.
+     - ``slots``, ``workload``
+   * - DR-03
+     - high
+     - A core reset inside an input gap misses gated registers, so 56 stale bits lead the first word after reset.
+     - Every clock-gate enable of a stateful group is its activity or the core reset.
+     - ``core_reset``
+   * - DR-04
+     - high
+     - A ring reset alone flips a toggle request, and the core loads reset shadows.
+     - Four-phase handshake, load only on a rising request, and each side ignores the other's handshake while the other is in reset.
+     - ``ring_reset``
+   * - DR-05
+     - high
+     - After a core reset the words run on the default scale until a ring round trip reloads it.
+     - Configuration is cleared only while both resets are asserted, and the first accepted edge (E5) is stated.
+     - ``core_reset``
+   * - DR-06
+     - medium
+     - A table committed mid-pattern changes the format mid-pattern, or is copied from shadows that are being rewritten.
+     - A commit loads a pending table, which becomes active at the next pattern start, and shadow writes are refused while a commit is open.
+     - ``slots``, ``ring``
+   * - DR-07
+     - medium
+     - A buffered 50 ps SRAM clock advance is 25 ps at FF, and up to 1,168 SRAM inputs miss hold.
+     - The advance is sized at FF (at least 60 ps).
+     - first top clock-tree run (not yet run)
+   * - DR-08
+     - medium
+     - 150 ps ring hold uncertainty needs about 4,000 hold buffers.
+     - Ring stages alternate clock edges, and shadows load from a stage of the other edge.
+     - first top routed run (not yet run)
+   * - DR-09
+     - medium
+     - 0.11 um2 a cell leaves too little for scan flops, so the tile runs near 67%.
+     - Plan at 0.13 um2 a cell and derive the outlines from the first synthesis.
+     - first synthesis and tile placement
+   * - DR-10
+     - medium
+     - The packer slice between the SRAMs is nearly full.
+     - Only SRAM-facing registers sit in the slice, under a soft blockage.
+     - first top placement
+   * - DR-11
+     - low
+     - A partial slice waits for input, so a bench that waits for every LLR times out.
+     - The specification states that a partial slice waits and is never padded, and the bench ends with trailing input.
+     - ``slots``, ``workload``
+   * - DR-12
+     - low
+     - Port registers with synchronous reset keep ``label_valid`` high after ``rst_n`` falls.
+     - The specification states the edge (K3) at which both valids fall, moved later by DR-16.
+     - ``core_reset``
+   * - DR-13
+     - high
+     - A COMMIT sent right after a write to node 8 reaches node 0 first, and the core loads before the write arrives, so tile 7 keeps its old scale.
+     - The commit word is marked at node 0, each node locks as it passes, and the request is raised after node 8.
+     - ``ring``
+   * - DR-14
+     - high
+     - A ring reset alone clears the shadows, so the next commit of one new scale zeroes the other seven scales and the slot table.
+     - Shadows are cleared only while both resets are asserted.
+     - ``ring_reset``
+   * - DR-15
+     - high
+     - With G = 3 and a backlog, a two-word buffer must withhold a read, the SRAM phase is lost and one gap costs two beats (0.8 instead of 0.9 words a cycle, overflow in about 3,400 cycles).
+     - The read-ahead buffer holds every read in flight plus two words, and a place is reserved when each read is issued.
+     - ``gaps``
+   * - DR-16
+     - medium
+     - An asynchronous reset assertion reaches synchronous resets and gate enables with no setup, so some flops reset a cycle later and a pending table loads partly.
+     - Two more flops after each asynchronous-assertion synchronizer, and only their output drives resets, input masking and gate enables.
+     - ``rst_n`` timing at sign-off, ``core_reset`` (K3)
+   * - DR-17
+     - medium
+     - Eight slices released from reset on different edges start on different words.
+     - ``rst_n`` is released synchronously to ``clk`` with a 470 ps budget.
+     - recovery and removal at the first synchronizer flop at sign-off
+
+2. Notes on the cover
+=====================
+
+DR-07, DR-08 and DR-10 are covered by layout runs that record the hold
+buffers by cause and the slice utilization. These runs have not been made
+yet, and the table says so until they are recorded under ``runs/``.
+
+DR-16 and DR-17 cannot be shown by a zero-delay simulation. They are covered
+by the timing of the ``rst_n`` input budget, which includes the assertion
+path from ``rst_n`` through the clear of the first two synchronizer flops,
+and by the recovery and removal checks at those flops.

@@ -1,0 +1,411 @@
+.. ============================================================================
+.. specification.rst : Eryngium-DMAP datasheet and implementation plan
+.. ============================================================================
+
+===================================
+Eryngium-DMAP 4D demapper datasheet
+===================================
+
+1. Design
+=========
+
+Eryngium-DMAP is the 4D set-partitioned demapper of one of the eight slices
+of an 800G coherent DSP. Each core cycle it accepts 16 dual-polarization
+symbols from carrier recovery, returns one 8-bit label per symbol to the
+phase tracker, and writes 7 or 8 four-bit LLRs per symbol towards the FEC.
+The eight slices together carry 128 symbols a cycle, which is 136 GBd
+dual-polarization. The format alternates by slot between 128-point
+set-partitioned PM-16QAM (SP-128) and Gray PM-16QAM, following a
+programmable pattern of up to 16 slots.
+
+The block is hardened on ASAP7 at 1.0625 GHz (941 ps) at the SS corner
+(0.63 V, 100 C). It is built as eight instances of one hardened tile, top
+logic and 16 single-port SRAMs, about 204,000 cells in all. The ports, the
+register ring and the cycle behaviour are specified in the interface
+specification (``doc/interface.rst``), which is the reference for
+verification together with the reference model in ``model/``.
+
+2. Hierarchy and names
+======================
+
+The block has two levels of hierarchy. The names below are used by the RTL,
+the constraints, the flow and the sign-off configuration.
+
+=============================================== ======================================
+Item                                            Name
+=============================================== ======================================
+Top level (module and sign-off level)           ``dmap_top``
+Hardened tile, instances ``u_tile_0`` to ``_7`` ``dmap_tile``
+Core clock port and SDC clock                   ``clk``
+Register ring clock port and SDC clock          ``ring_clk``
+Resets (active low)                             ``rst_n``, ``ring_rst_n``
+Modes                                           ``func``, ``shift``
+SRAM macro and its wrapper                      ``fakeram7_128x64``, ``dmap_sram_128x64``
+Clock gate and synchronizer wrappers            ``dmap_clock_gate``, ``dmap_sync``
+Lanes per tile (RTL parameter)                  ``LANES`` = 2
+=============================================== ======================================
+
+One cycle of a tile's output is ``LANES`` x 8 LLRs x 4 bits, which fills one
+64-bit SRAM word at two lanes. Three lanes would need 768 bits a cycle from
+16 SRAMs that read at most 512, so the memories only serve ``LANES = 2``.
+
+3. Data formats and arithmetic
+==============================
+
+3.1 Symbols and labels
+----------------------
+
+A symbol is 24 bits ``{YQ, YI, XQ, XI}`` with XI in bits 5:0. Each dimension
+is a 6-bit two's complement value *r* in -32 to +31. Dimension index *j* is 0
+for XI, 1 for XQ, 2 for YI and 3 for YQ. Each dimension is 4-PAM with levels
+-24, -8, +8 and +24 (the symbol levels ±1 and ±3 at a scale of 8), coded
+00, 01, 11 and 10 (MSB first). The 8-bit label is the four codes
+``{YQ, YI, XQ, XI}``, so label bit *i* is bit *i* mod 2 of the code of
+dimension *i*/2. Codes 00 and 11 have even parity, 01 and 10 odd.
+
+The SP-128 points are the Gray points whose label has even parity, so label
+bit 7 is the even parity of bits 6:0 and the format carries 7 bits per
+symbol. Gray PM-16QAM carries all 8 bits.
+
+3.2 Label rule
+--------------
+
+The label is the nearest valid point, with ties broken as follows so that
+the result is exact.
+
+1. Each dimension takes the hard decision *h*: -24 if r < -16, -8 if
+   -16 <= r < 0, +8 if 0 <= r < 16, +24 if r >= 16.
+2. In a Gray slot the label is the codes of *h*.
+3. In an SP-128 slot, if the codes of *h* have odd parity, one dimension
+   moves to its nearer neighbour level *n*. For h = -24 that is -8, for
+   h = +24 it is +8, for h = -8 it is -24 if r < -8 and +8 otherwise, and
+   for h = +8 it is -8 if r < 8 and +24 otherwise. The penalty of a move is
+   (r - n)² - (r - h)². The dimension with the least penalty moves, and of
+   equal penalties the lowest dimension index moves.
+
+3.3 LLRs
+--------
+
+The distance of a point is the sum over the four dimensions of (r - L)².
+For label bit *i* and value *b*, D\ :sub:`b` is the least distance over the
+valid points of the slot's format whose label bit *i* is *b*. The LLR of
+bit *i* is
+
+    LLR = sat(round((scale x (D1 - D0)) / 64))
+
+where *scale* is the tile's 8-bit unsigned scale, the division rounds half
+away from zero, and sat limits the result to -7 to +7. The result is 4-bit
+two's complement, and a positive LLR favours 0. An SP-128 symbol gives the
+LLRs of bits 0 to 6 and a Gray symbol those of bits 0 to 7.
+
+The model in ``model/dmap_model.py`` computes D\ :sub:`b` as a plain minimum
+over the 128 or 256 points and is the reference for every bit. Its
+self-test (``model/test_model.py``) checks it against the decomposition that
+the RTL uses, and ``model/gen_vectors.py`` writes the vectors in
+``tests/cases/lane_vectors.hex`` that the testbench compares with the
+design.
+
+4. Units and pipeline
+=====================
+
+4.1 Units
+---------
+
+The top holds the feeder and slot sequencer, the label port, the LLR packer
+with the 16 SRAMs, the register ring, the commit logic on the core side, and
+the reset synchronizers. Each tile holds two identical lanes. A lane has a
+distance-metric unit for each dimension, a parity-constrained nearest-point
+search and a max-log LLR tree, followed by the scale multiply, rounding and
+saturation.
+
+4.2 Label path
+--------------
+
+The label returns to carrier recovery inside the phase tracker's loop, so
+its latency is bound to 8 cycles from the symbol pins to the label pins. The
+path has six registers, listed in the table below, and two stages are held
+in reserve for the wire from the south pins to a tile and back.
+
+======= ================================== ======================
+Edge    Register                           Placed in
+======= ================================== ======================
+n       ``sym_data`` port register         top band, beside pins
+n+1     tile input register                tile, south rows
+n+2     distance metrics                   tile lane
+n+3     hard decisions, parity, penalty    tile lane
+n+4     constrained label                  tile, south rows
+n+5     ``label_data`` port register       top band, beside pins
+======= ================================== ======================
+
+4.3 LLR path
+------------
+
+The LLR tree forms, for each dimension, the least distance over the even
+codes (levels -24 and +8) and over the odd codes (levels -8 and +24). It
+joins the two dimensions of each polarization into even and odd pair
+minima, then forms for each dimension the leave-one-out minima of the other
+three dimensions across both polarizations. For a Gray slot both minima are
+replaced by their smaller one, which removes the parity constraint, so one
+tree serves both formats. D0 and D1 of each bit then take one more
+add-compare-select. The difference is clamped to ±416, beyond which every
+non-zero scale saturates, and the multiply, rounding and saturation follow.
+The tree is pipelined at about one add-compare-select level a stage. The
+LLR path has no latency limit.
+
+The format bit travels with every word from the feeder to the packer, and
+the scale is captured with every word at the tile input, so a format switch
+costs no cycle and all LLRs of one word use one scale.
+
+5. Memories and the packer
+==========================
+
+5.1 Gearboxes
+-------------
+
+Each symbol position has its own gearbox, which packs that position's 7 or
+8 LLRs a cycle into 32-bit slices of eight LLRs. All 16 positions see the
+same format sequence, so their gearboxes complete slices in the same cycles,
+and ``llr_data[32k+31:32k]`` only carries the stream of position *k*. A
+partial slice waits for the next word and is never padded, because padding
+would shift the FEC's LLR stream.
+
+5.2 FIFO
+--------
+
+Each tile column has two SRAMs, A and B, which hold one FIFO of 256 words of
+``{position 2t+1 slice, position 2t slice}``. Logical word *w* lies in SRAM
+*w* mod 2 at address *w*/2. SRAM A may be written at even access edges and
+read at odd ones, and SRAM B the reverse, so each SRAM is written on
+alternate cycles and read on the others. A word that arrives in the wrong
+phase waits one cycle in a write skid register. One controller drives all
+16 SRAMs, and the columns move in lockstep. A set of slices that completes
+when the FIFO holds 256 words is dropped in every column and counted.
+
+5.3 Read-ahead and gaps
+-----------------------
+
+``llr_gap`` is registered at the pin and once more before it reaches the
+beat decision, so a gap in pin cycle *c* forbids the beat in pin cycle
+*c+3* (G = 3). Beats leave from a read-ahead buffer in each column. A read
+decided in cycle *c* loads the SRAM-facing registers at edge *c+1*, is
+sampled by the SRAM at *c+2* and reaches the buffer at *c+3*, from where the
+beat loaded at *c+4* can take it. A read is issued only when a buffer place
+is free, counting the place that the beat of the same cycle empties, and the
+place is reserved at issue. When a gap stops a beat, the buffer keeps one
+more word, and a read that then has to wait loses its SRAM phase for two
+cycles. A buffer of four words a column covers every read in flight and
+those two cycles, so a gap costs exactly one beat when there is a backlog,
+and three places would not. The ``gaps`` run of the testbench checks the
+beat rate against the gaps. Because the depth is even, word *w* always lands in place *w* mod 4, so each
+place is filled from one SRAM only.
+
+The worst sustained load is a run of SP-128 slots (0.875 words a cycle)
+against one gap in 16 cycles (0.9375 beats a cycle), and mixed traffic with
+equal SP-128 and Gray slots needs 0.9375 words a cycle against the same
+gaps. The FIFO depth of 256 words covers 256 cycles of Gray input with no
+beat taken.
+
+5.4 SRAM timing
+---------------
+
+The SRAM Liberty is typical only, so every timing figure that rests on it
+carries a 10% derate and is marked as an estimate. Its inputs need 50 ps of
+hold at every corner. The SRAM clock pins are taken from a branch ahead of
+the registers that drive them, sized so that the advance is at least 60 ps at
+FF (about 120 ps at SS). This meets the hold by skew rather than with
+thousands of hold buffers on the 1,168 SRAM inputs, and setup into the SRAM
+keeps more than 700 ps at SS.
+
+6. Clocks, resets, crossings and test
+=====================================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the table below. ``clk`` and ``ring_clk`` are
+asynchronous to each other.
+
+============ ======= ========== ================= ================ ==========
+Clock        Mode    Period     Setup uncertainty Hold uncertainty Source
+============ ======= ========== ================= ================ ==========
+``clk``      func    941 ps     30 ps             8 ps             pin
+``ring_clk`` func    5 ns       150 ps            150 ps           pin
+``clk``      shift   10 ns      30 ps             8 ps             pin
+``ring_clk`` shift   10 ns      150 ps            150 ps           pin
+============ ======= ========== ================= ================ ==========
+
+Timing uses a 5% on-chip variation derate, early and late, on cells and
+nets, and 10% on the SRAM.
+
+6.2 Register ring
+-----------------
+
+The ring is a chain of stages on ``ring_clk``: an input register on the
+rising edge, then node 0 to node 8 each on a falling-edge stage with a
+rising-edge pass stage between nodes, and an output register on the rising
+edge. Node 0 (slot table, commit and status) is at the west end and nodes 1
+to 8 (one tile's scale each) run along the band. Every register-to-register
+path inside the ring joins opposite edges, and the shadows load through
+clock gates from the node's falling stage, so every ring-domain hold path
+has half a ring period of margin against the 150 ps hold uncertainty.
+
+A commit is a four-phase request and acknowledge. The request is raised by
+the ring after the commit word has passed node 8 and is synchronized into
+``clk``. On its rising edge the core loads the shadows, which every node
+holds locked while the commit is open, so the bus is a qualified crossing,
+and raises the acknowledge. Status returns through the same handshake.
+
+6.3 Resets
+----------
+
+Each clock domain has its own reset synchronizer, ``dmap_reset_sync``: two
+flops with asynchronous clear, then two plain flops whose last output is the
+domain's reset. Only that last output drives synchronous resets, input
+masking and clock-gate enables, so an assertion that lands close to an edge
+cannot reset part of the logic one cycle before the rest. ``rst_n`` is
+asserted and released synchronously to ``clk`` within a 470 ps budget, so
+that all eight slices of the DSP leave reset on the same edge. Each domain
+also sees the other's reset through a ``dmap_sync``. The configuration is
+cleared only while both resets are asserted. The exact edges are given in
+section 7 of the interface specification.
+
+Scannable logic uses synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. The four asynchronous-clear flops of the two reset
+synchronizers are the only flops outside the scan chains, apart from the
+first stages of the clock-domain synchronizers.
+
+6.4 Crossings
+-------------
+
+The crossings between ``clk`` and ``ring_clk`` are listed in the table
+below. Each is bounded in the constraints by a maximum delay of one core
+period with clock latency ignored, and its hold check is removed.
+
+===================================== ============= ========================================
+Signal                                Scheme        Reason
+===================================== ============= ========================================
+commit request (ring to core)         synchronizer  level of a four-phase handshake
+commit acknowledge (core to ring)     synchronizer  level of a four-phase handshake
+ring reset state (ring to core)       synchronizer  level, held for many cycles
+core reset state (core to ring)       synchronizer  level, held for many cycles
+shadow scales, slot table, count      qualified     locked while the request is high
+COMMIT clear bit                      qualified     locked while the request is high
+status snapshot (core to ring)        qualified     held while the acknowledge is high
+``ring_rst_n`` pin                    reset         asynchronous pin, ``dmap_reset_sync``
+===================================== ============= ========================================
+
+6.5 Test
+--------
+
+Scan is full scan on SDFH flops (SDFL on the ring's falling edge) with 8 core
+chains and one ring chain. Each core chain runs from a ``scan_in`` pin on the
+west edge through the top band and all eight tiles (tile chains enter on the
+tile's west edge and leave on its east edge) to ``scan_out`` on the east
+edge, so no chain mixes clocks. Clock gates (ICGx1 behind
+``dmap_clock_gate``) enable each pipeline-stage group from its valid bit, or
+from the valid or the core reset where the group holds state, and their test
+enable is ``scan_en``. In ``func`` the constraints hold ``scan_en`` and
+``test_mode`` at 0 and in ``shift`` at 1. With ``test_mode`` high the
+asynchronous flops of the reset synchronizers are bypassed. The chains are
+stitched in layout, so the RTL declares the scan ports and drives
+``scan_out`` low.
+
+7. Floorplan and power
+======================
+
+7.1 Top
+-------
+
+The top is a 3:1 rectangle with the long side south. The eight tiles stand
+in one row along the north, each above its own eighth of the south edge,
+with 10 um plain channels between them. Below them a band holds the top
+logic and the SRAM pairs. In each column SRAM A is mirrored (MY) with its
+M4 pins facing east and SRAM B is unrotated with its pins facing west. The
+slice between them holds only the registers that face the SRAM pins, under
+a soft placement blockage. Port registers sit in the rows beside the south
+pins, and the ring nodes and synchronizers run along the band's north rows.
+No top signal crosses a tile, so M7 over the tiles stays almost free.
+
+All wide buses and the slot strobe leave the south edge, 1,031 pins on M4
+and M6 alternating pin by pin, at x positions on the M5 and M7 track grids
+so that the router can drop a via onto each. Both layers are horizontal, so
+the pins are placed one by one from the committed pin-order file
+``flow/dmap_top/pin_order.csv``, which is also a hand-off view. The ring and
+``scan_in`` pins are on the west edge and ``ring_out`` and ``scan_out`` on
+the east edge.
+
+7.2 Tile
+--------
+
+The tile outline is derived from the first synthesis at 58% utilization,
+with every flop counted as an SDFHx1 scan flop (0.36 um2). Its width is
+fixed at 48.1 um by the column pitch less the channel. Its data pins are on
+the south edge on M5, grouped by lane in the spine order, with the clock and
+the control inputs in the middle. Scan inputs are on the west edge and scan
+outputs on the east edge. The tile routes on M1 to M6 and the top on M1 to
+M7. M8 and M9 carry power only.
+
+7.3 Power grid and IR drop
+--------------------------
+
+The tile grid uses M1 and M2 rails and M5 and M6 straps, with its power pins
+on M6. The top adds M7 straps over the tiles that tie the tile pins to an M8
+and M9 mesh, which carries the power, and reaches the SRAM supply pins on
+M4 through a macro grid. The static drop limit of 3% per rail is shared as
+1.0% inside the tile and 2.0% from the feed points to the tile pins and the
+top cells, because the drops of the two levels add. Each SRAM is taken as
+2.5 mW.
+
+8. Budgets
+==========
+
+8.1 Cells and area
+------------------
+
+The planned cell and area budget is below. Cells are standard cells without
+fill, taps or decap.
+
+================= ============ ============ ======================
+Level             Cells (plan) Cell area    Outline
+================= ============ ============ ======================
+``dmap_tile``     24,000       3,120 um2    48.1 x 112 um
+``dmap_top`` own  12,000       1,600 um2    band of 465 x 39 um
+SRAMs             16           5,780 um2    16.72 x 21.6 um each
+Total             204,000      32,300 um2   465 x 155 um
+================= ============ ============ ======================
+
+8.2 Boundary timing
+-------------------
+
+The port budgets are those of the interface specification, counted from the
+mean clock arrival at the port registers. Port registers must lie within
+30 ps of that mean, so the top clock tree is balanced over the whole width.
+
+The tile's budget at its boundary is derived from the top floorplan. A port
+register in the band is about 45 um from the tile's south pins, which costs
+about 60 ps of wire and one buffer at SS. The tile's inputs go straight into
+flops and its outputs come straight from flops, so the tile gets an input
+and an output delay of 376 ps (40% of the period) on every data port, which
+leaves the top at least 500 ps for each crossing of the boundary. The tile's
+clock insertion is read from its timing model, and the top drives each tile
+clock pin early by that amount.
+
+8.3 Label latency
+-----------------
+
+Six registers from symbol pins to label pins give a latency of 6 cycles
+against the limit of 8, so no extra stage is added for the wire.
+
+9. Verification and sign-off
+============================
+
+The testbench ``tb/dmap_tb.sv`` is self-checking at the top level and is
+written from this specification and the interface specification. Its runs
+are listed in ``design.json``. The sustained workload prints
+``FIGURE symbols_per_cycle`` (symbols whose labels and LLRs were all checked,
+over the cycles from the first to the last input) and gives the activity
+for power. The tile is tested where it stands, through the top.
+
+The machine's ``signoff`` command is the sign-off. Its configurations are
+``signoff/dmap_tile.toml`` and ``signoff/dmap_top.toml``, each including its
+level's locked limits.

@@ -1,0 +1,23 @@
+# dmap_tile: the specification's limits for the hardened tile
+kind = "block"
+kit = "asap7"
+cells = 48000                      # ceiling: twice the planned 24,000 cells
+
+[limits]
+ir_drop_pct = 1.0                  # the tile's share of the 3% per-rail budget
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
