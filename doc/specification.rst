@@ -140,17 +140,23 @@ n+5     ``label_data`` port register       top band, beside pins
 4.3 LLR path
 ------------
 
-The LLR tree forms, for each dimension, the least distance over the even
-codes (levels -24 and +8) and over the odd codes (levels -8 and +24). It
-joins the two dimensions of each polarization into even and odd pair
-minima, then forms for each dimension the leave-one-out minima of the other
-three dimensions across both polarizations. For a Gray slot both minima are
-replaced by their smaller one, which removes the parity constraint, so one
-tree serves both formats. D0 and D1 of each bit then take one more
-add-compare-select. The difference is clamped to ±416, beyond which every
-non-zero scale saturates, and the multiply, rounding and saturation follow.
-The tree is pipelined at about one add-compare-select level a stage. The
-LLR path has no latency limit.
+The levels are 16 apart, so every squared distance difference that matters
+is a multiple of 32 once each dimension is taken relative to its hard
+decision. In those units each dimension reduces to the parity of its hard
+decision and its flip penalty (0 to 16), and a group of dimensions costs 0 at
+the parity of its hard decisions and its least flip penalty at the other
+parity. The tree therefore joins the two dimensions of each polarization, and
+then each dimension's leave-one-out partner over both polarizations, with an
+XOR and a minimum and no adder. For a Gray slot the parity constraint is
+dropped by taking the smaller of the two costs. D1 - D0 of each bit then
+fits in six bits, and the difference is clamped where every non-zero scale
+saturates.
+
+The scale does not need a multiplier. One table per tile turns the word's
+scale into the seven least differences that reach each LLR step, and each
+LLR is found by comparing its difference with them, which gives exactly
+``sat(round(scale x (D1 - D0) / 64))``. The LLR registers load five cycles
+after the tile input register, the same for every word.
 
 The format bit travels with every word from the feeder to the packer, and
 the scale is captured with every word at the tile input, so a format switch

@@ -1,0 +1,48 @@
+// ============================================================================
+// dmap_label_port.sv : label output port register
+// ============================================================================
+
+module dmap_label_port (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         tile_label_valid,
+  input  logic [127:0] tile_label_data,
+  output logic         label_valid,
+  output logic [127:0] label_data
+);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      label_valid <= 1'b0;
+    end else begin
+      label_valid <= tile_label_valid;
+    end
+  end
+
+  // The tiles take reset one cycle after the core, so labels can still
+  // arrive while rst is high. They must not replace the labels on the port.
+  logic load;
+
+  assign load = tile_label_valid & ~rst;
+
+  // One gate per tile column keeps each gated clock beside its pins
+  for (genvar column = 0; column < 8; column++) begin : g_column
+    logic        data_clock;
+    logic [15:0] labels;
+
+    dmap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      labels <= tile_label_data[16*column+15:16*column];
+    end
+
+    assign label_data[16*column+15:16*column] = labels;
+  end
+
+endmodule
