@@ -1,0 +1,133 @@
+# ============================================================================
+# Makefile : implementation flow of dmap_tile and dmap_top
+# ============================================================================
+
+THREADS     ?= 4
+FLOW_SDC    ?=
+SHELL       := /bin/bash
+MAKEFLAGS   += --no-print-directory
+
+OPENROAD    := openroad -exit -no_init -threads $(THREADS)
+YOSYS       := yosys
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-tile floorplan-tile place-tile views-tile
+.PHONY: synth-top floorplan-top place-top ci-flow ci clean FORCE
+
+all: views-tile place-top
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+# A stage reruns when the content of its inputs changes, so each output
+# depends on a hash file that is rewritten only when the hashes differ.
+yosys_run        := $(shell yosys -V 2>/dev/null)
+openroad_version := $(shell openroad -version 2>/dev/null | head -1)
+openroad_run      = $(openroad_version) threads=$(THREADS) sdc=$(FLOW_SDC)
+rtl_files    = $(shell grep -v '^//' flow/$(1)/rtl.f 2>/dev/null)
+block_files  = flow/lib/common.tcl $(shell find flow/$(1) -type f 2>/dev/null | sort)
+sdc_files    = $(sort $(wildcard constraints/$(1).*.sdc)) $(FLOW_SDC) /opt/signoff/sdc.tcl
+
+# $(1) tool and settings, $(2) input files
+define refresh
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage with its log in build/BLOCK/logs; $(1) block, $(2) stage
+# name, $(3) command, $(4) extra environment.
+define run
+	@mkdir -p build/$(1)/logs
+	@printf '  %-12s %-10s' $(2) $(1)
+	@start=$$(date +%s); \
+	if env BLOCK=$(1) BUILD=build/$(1) FLOW_SDC=$(FLOW_SDC) $(4) $(3) > build/$(1)/logs/$(2).log 2>&1; then \
+	  printf ' %5d s\n' $$(( $$(date +%s) - start )); \
+	else \
+	  printf ' failed, see build/$(1)/logs/$(2).log\n'; \
+	  grep -E -A4 '^(\[ERROR|Error|ERROR)' build/$(1)/logs/$(2).log | head -20; \
+	  exit 1; \
+	fi
+endef
+
+# ============================================================================
+# Stages of one block
+# ============================================================================
+
+# $(1) block, $(2) views of hardened blocks that it instantiates
+define block_stages
+
+build/$(1)/synth.hash: $(2) FORCE
+	$$(call refresh,$$(yosys_run),flow/lib/synth.tcl $$(call block_files,$(1)) $$(call rtl_files,$(1)) $(2))
+
+build/$(1)/1_synth.v: build/$(1)/synth.hash
+	$$(call run,$(1),synth,$(YOSYS) -c flow/lib/synth.tcl)
+
+build/$(1)/floorplan.hash: build/$(1)/1_synth.v $(2) FORCE
+	$$(call refresh,$$(openroad_run),build/$(1)/1_synth.v flow/lib/floorplan.tcl $$(call block_files,$(1)) $$(call sdc_files,$(1)) $(2))
+
+build/$(1)/2_floorplan.odb: build/$(1)/floorplan.hash
+	$$(call run,$(1),floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+build/$(1)/place.hash: build/$(1)/2_floorplan.odb $(2) FORCE
+	$$(call refresh,$$(openroad_run),build/$(1)/2_floorplan.odb flow/lib/place.tcl $$(call block_files,$(1)) $$(call sdc_files,$(1)) $(2))
+
+build/$(1)/3_place.odb: build/$(1)/place.hash
+	$$(call run,$(1),place,$(OPENROAD) flow/lib/place.tcl)
+
+endef
+
+# ============================================================================
+# dmap_tile
+# ============================================================================
+
+tile        := build/dmap_tile
+tile_source ?= $(tile)/3_place.odb
+tile_views  := $(tile)/views/dmap_tile.lef $(foreach corner,ss tt ff,$(tile)/views/dmap_tile_$(corner).lib)
+
+$(eval $(call block_stages,dmap_tile,))
+
+$(tile)/views.hash: $(tile_source) FORCE
+	$(call refresh,$(openroad_run),$(tile_source) flow/lib/views.tcl $(call block_files,dmap_tile) $(call sdc_files,dmap_tile))
+
+$(tile)/views/dmap_tile.lef: $(tile)/views.hash
+	$(call run,dmap_tile,views_lef,$(OPENROAD) flow/lib/views.tcl,VIEW=lef VIEW_SOURCE=$(tile_source))
+
+$(tile)/views/dmap_tile_%.lib: $(tile)/views.hash
+	$(call run,dmap_tile,views_$*,$(OPENROAD) flow/lib/views.tcl,VIEW=$* VIEW_SOURCE=$(tile_source))
+
+synth-tile:     $(tile)/1_synth.v
+floorplan-tile: $(tile)/2_floorplan.odb
+place-tile:     $(tile)/3_place.odb
+views-tile:     $(tile_views)
+
+# ============================================================================
+# dmap_top
+# ============================================================================
+
+top := build/dmap_top
+
+$(eval $(call block_stages,dmap_top,$(tile_views)))
+
+synth-top:      $(top)/1_synth.v
+floorplan-top:  $(top)/2_floorplan.odb
+place-top:      $(top)/3_place.odb
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Each stage stops on a constraint that matches nothing, an unconstrained
+# endpoint, an illegal macro or an unconnected supply pin.
+ci-flow: place-tile
+	@grep -h -E '^(worst slack|tns|Design area)' $(tile)/reports/3_place.rpt | sed 's/^/  /'
+
+# The project's test command: model, bench, flow and floorplan checks.
+ci:
+	@scripts/ci.sh
+
+clean:
+	rm -rf $(tile) $(top)
+
+FORCE:

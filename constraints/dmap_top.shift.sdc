@@ -1,0 +1,97 @@
+# ============================================================================
+# dmap_top.shift.sdc : dmap_top scan shift mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 150 [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan flops take their scan inputs and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# The reset pins reach the resets directly, past the synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical Liberty only, so its delays carry 10% at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# clk interfaces
+# ----------------------------------------------------------------------------
+
+set outside [at_mean_arrival clk]
+
+set core_inputs [get_ports {rst_n sym_valid sym_data[*] slot_strobe llr_gap scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$outside -max 5000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+
+set core_outputs [get_ports {label_valid label_data[*] llr_valid llr_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$outside -max 5000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# ----------------------------------------------------------------------------
+# ring_clk interfaces
+# ----------------------------------------------------------------------------
+
+set ring_outside [at_mean_arrival ring_clk]
+
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[8]}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[8]}]
+set_output_delay {*}$ring_outside -max 5000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous ring reset
+# ----------------------------------------------------------------------------
+
+# ring_rst_n has no budget outside. The zero input delay only names its clock, and the bound below replaces the recovery check on its wire to the synchronizer.
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# ring_rst_n is synchronized on ring_clk, so its wire to the synchronizer is bounded by one core period.
+set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Hold is meaningless for an asynchronous input that is synchronized.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+
+# The commit request and the ring reset view reach clk only through two-flop synchronizers, and shadows are sampled only after the synchronized request, so one core period bounds every crossing.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The same handshakes make hold between the asynchronous clocks meaningless.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# The acknowledge and the core reset view reach ring_clk only through two-flop synchronizers, and status is sampled only after the synchronized acknowledge, so one core period bounds every crossing.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same handshakes make hold between the asynchronous clocks meaningless.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

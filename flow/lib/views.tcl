@@ -1,0 +1,46 @@
+# ============================================================================
+# views.tcl : abstract LEF or one corner's timing model
+# ============================================================================
+
+source flow/lib/common.tcl
+
+set view     $::env(VIEW)
+set source   $::env(VIEW_SOURCE)
+set views    $build/views
+file mkdir $views
+
+if {$view eq "lef"} {
+
+  # ==========================================================================
+  # Abstract
+  # ==========================================================================
+
+  read_db $source
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+} else {
+
+  # ==========================================================================
+  # Timing model
+  # ==========================================================================
+
+  # One corner a session, so that no other corner's clock-to-output leaks
+  # into the view. Input drivers are left out because write_timing_model
+  # would add the clock driver's delay to every arc.
+  read_libraries $view
+  read_db $source
+
+  set channel [open $flow_sdc]
+  set text [read $channel]
+  close $channel
+  regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
+  set sdc $views/$design.$view.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+
+  read_constraints $sdc
+  set_parasitic_rc
+  estimate_parasitics -placement
+  write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+}
