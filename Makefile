@@ -12,7 +12,7 @@ YOSYS       := yosys
 
 .DELETE_ON_ERROR:
 .PHONY: all synth-tile floorplan-tile place-tile views-tile
-.PHONY: synth-top floorplan-top place-top ci-flow ci clean FORCE
+.PHONY: synth-top floorplan-top place-top groute-top ci-flow ci clean FORCE
 
 all: views-tile place-top
 
@@ -76,6 +76,12 @@ build/$(1)/place.hash: build/$(1)/2_floorplan.odb $(2) FORCE
 build/$(1)/3_place.odb: build/$(1)/place.hash
 	$$(call run,$(1),place,$(OPENROAD) flow/lib/place.tcl)
 
+build/$(1)/groute.hash: build/$(1)/3_place.odb FORCE
+	$$(call refresh,$$(openroad_run),build/$(1)/3_place.odb flow/lib/groute.tcl $$(call block_files,$(1)) $$(call sdc_files,$(1)))
+
+build/$(1)/3_groute.guide: build/$(1)/groute.hash
+	$$(call run,$(1),groute,$(OPENROAD) flow/lib/groute.tcl)
+
 endef
 
 # ============================================================================
@@ -113,6 +119,8 @@ $(eval $(call block_stages,dmap_top,$(tile_views)))
 synth-top:      $(top)/1_synth.v
 floorplan-top:  $(top)/2_floorplan.odb
 place-top:      $(top)/3_place.odb
+groute-top:     $(top)/3_groute.guide
+	@python3 scripts/pin_access.py $(top)/3_groute.guide flow/dmap_top/pin_order.csv
 
 # ============================================================================
 # Continuous integration

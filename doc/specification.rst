@@ -322,10 +322,11 @@ stitched in layout, so the RTL declares the scan ports and drives
 7.1 Top
 -------
 
-The top is a 3:1 rectangle with the long side south. The eight tiles stand
-in one row along the north, each above its own eighth of the south edge,
-with 10 um plain channels between them. Below them a band holds the top
-logic and the SRAM pairs. In each column SRAM A is mirrored (MY) with its
+The top is a 3:1 rectangle with the long side south, 464.8 x 154.9 um. The
+eight tiles stand in one row directly on a 39 um band, each above its own
+eighth of the south edge, with plain channels of 9.98 um between them (the
+tile pitch is a whole number of M5 tracks). The band holds the top logic and
+the SRAM pairs. In each column SRAM A is mirrored (MY) with its
 M4 pins facing east and SRAM B is unrotated with its pins facing west. The
 slice between them holds only the registers that face the SRAM pins, under
 a soft placement blockage. Port registers sit in the rows beside the south
@@ -344,12 +345,13 @@ the east edge.
 --------
 
 The tile outline is derived from the first synthesis at 58% utilization,
-with every flop counted as an SDFHx1 scan flop (0.36 um2). Its width is
-fixed at 48.1 um by the column pitch less the channel. Its data pins are on
-the south edge on M5, grouped by lane in the spine order, with the clock and
-the control inputs in the middle. Scan inputs are on the west edge and scan
-outputs on the east edge. The tile routes on M1 to M6 and the top on M1 to
-M7. M8 and M9 carry power only.
+with every flop counted as an SDFHx1 scan flop (0.36 um2), which gives
+48.1 x 29.43 um (section 8.1). Its width is fixed at 48.1 um by the column
+pitch less the channel. Its data pins are on the south edge on M5, grouped by
+lane in the spine order, with the clock and the control inputs in the
+middle. Scan inputs are on the west edge and scan outputs on the east edge.
+The tile routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only.
 
 7.3 Power grid and IR drop
 --------------------------
@@ -368,17 +370,33 @@ top cells, because the drops of the two levels add. Each SRAM is taken as
 8.1 Cells and area
 ------------------
 
-The planned cell and area budget is below. Cells are standard cells without
-fill, taps or decap.
+The plan put the tile at about 24,000 cells. The first synthesis of the
+complete tile gave 5,673 cells (778 flops, 6 clock gates, 714.7 um2, or
+771.5 um2 with every flop counted as SDFHx1), a quarter of the plan, because
+the LLR tree needs no adder and the scale needs no multiplier (section 4.3).
+The top's own logic came out at 1.7 times its plan (19,822 cells, 6,633
+flops), mostly in the packer's read-ahead, skid and port registers. The
+planned size was corrected, not padded, and the table below gives the plan
+and the synthesis of the committed RTL. Cells
+are standard cells without fill, taps or decap.
 
-================= ============ ============ ======================
-Level             Cells (plan) Cell area    Outline
-================= ============ ============ ======================
-``dmap_tile``     24,000       3,120 um2    48.1 x 112 um
-``dmap_top`` own  12,000       1,600 um2    band of 465 x 39 um
-SRAMs             16           5,780 um2    16.72 x 21.6 um each
-Total             204,000      32,300 um2   465 x 155 um
-================= ============ ============ ======================
+================= ============ ===================== ======================
+Level             Cells (plan) Cells (synthesis)     Outline
+================= ============ ===================== ======================
+``dmap_tile``     24,000       5,673                 48.1 x 29.43 um
+``dmap_top`` own  12,000       19,822                band of 464.8 x 39 um
+SRAMs             16           16                    16.72 x 21.6 um each
+Total             204,000      65,206                464.8 x 154.9 um
+================= ============ ===================== ======================
+
+The tile's core is 46.98 um wide (the column pitch less the channel and the
+tile's own margins) and 105 rows of 0.27 um tall, which holds 771.5 um2 at
+58%. The top's width is set by the eight SRAM pairs and their columns, each
+48.04 um wide with its slice, at a pitch of 58.1 um, and its height by the
+3:1 outline. The tile row stands directly on the 39 um band, so the strip
+north of the tiles, about 84 um tall, holds only the power grid. A narrower
+top would need the SRAM pairs stacked in each column, which is a change of
+the architecture.
 
 8.2 Boundary timing
 -------------------

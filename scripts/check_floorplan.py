@@ -24,6 +24,7 @@ CHANNEL_MAX_UM = 10.0
 ASPECT = 3.0
 ASPECT_TOLERANCE = 0.01
 SLICE_TOLERANCE_UM = 0.1
+BAND_TOLERANCE_UM = 0.2
 TILE_COLUMNS = 8
 
 TILE_SOUTH_PREFIXES = ("clk", "rst", "scan_en", "in_", "label_", "llr_")
@@ -175,8 +176,9 @@ def check_tile_row(context, failures):
             failures.add("tile_row", f"{inst.getName()} is {inst.getOrient()}, not R0")
         if box.yMin() != boxes[0].yMin():
             failures.add("tile_row", f"{inst.getName()} is off the row at y {microns(block, box.yMin()):.3f} um")
-        if die.yMax() - box.yMax() > 0.1 * die.dy():
-            failures.add("tile_row", f"{inst.getName()} does not stand along the north edge")
+        band = float(context["top_settings"].get("band_height", "nan")) + float(context["top_settings"].get("tile_halo_bottom", "nan"))
+        if not abs(microns(block, box.yMin() - die.yMin()) - band) <= BAND_TOLERANCE_UM:
+            failures.add("tile_row", f"{inst.getName()} does not stand on the band (y {microns(block, box.yMin()):.3f} um, band and halo {band:.3f} um)")
         centre = (box.xMin() + box.xMax()) / 2
         if not index * column_width <= centre - die.xMin() < (index + 1) * column_width:
             failures.add("tile_row", f"{inst.getName()} is not over its own eighth of the south edge")

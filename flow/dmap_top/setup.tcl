@@ -40,5 +40,12 @@ set band_height        39.0
 
 # Synchronizer flops stay out of the scan chains.
 set scan_exclude       {*u_core_reset* *u_ring_reset* *u_request_sync* *u_acknowledge_sync*}
+
+# Core chain k runs from scan_in[k] through the band and chain k of every
+# tile to scan_out[k]. The ring has a chain of its own, since no chain mixes
+# clocks.
+set scan_blocks        dmap_tile
+set scan_ring_clock    ring_clk
+set scan_ring_chain    8
 set slice_width        14.6
 set sram_halo          2.0

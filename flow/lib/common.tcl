@@ -77,6 +77,11 @@ set synth_libs       {}
 set macro_lefs       {}
 array set macro_libs {ss {} tt {} ff {}}
 set scan_exclude     {}
+set scan_chains      8
+set scan_core_clock  clk
+set scan_ring_clock  ""
+set scan_ring_chain  ""
+set scan_blocks      ""
 
 source flow/$block/setup.tcl
 

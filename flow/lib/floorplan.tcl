@@ -20,17 +20,26 @@ set_parasitic_rc
 set_dont_use $dont_use_cells
 
 # ============================================================================
+# Tie cells
+# ============================================================================
+
+foreach {cell pin} [list $tie_low L $tie_high H] {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
+# ============================================================================
 # Scan flops
 # ============================================================================
 
 # scan_replace fails on ASAP7, so each plain flop is rebuilt as its scan twin
-# of the same Vt and name. SI is tied low until the chains are stitched.
+# of the same Vt and name. SI hangs on one tie cell, after the tie repair so
+# that it stays one, until the chains are stitched after global placement.
 set db          [ord::get_db]
 set top         [ord::get_db_block]
 set enable_net  [[$top findBTerm $scan_enable] getNet]
-set tie_master  [$db findMaster $tie_low]
 set tie_net     [odb::dbNet_create $top scan_tie_low]
-set tie_inst    [odb::dbInst_create $top $tie_master scan_tie_low]
+set tie_inst    [odb::dbInst_create $top [$db findMaster $tie_low] scan_tie_low]
 [$tie_inst findITerm L] connect $tie_net
 
 set swapped 0
@@ -67,15 +76,6 @@ puts "scan flops: $swapped"
 
 source flow/$block/floorplan.tcl
 set_layers
-
-# ============================================================================
-# Tie cells
-# ============================================================================
-
-foreach {cell pin} [list $tie_low L $tie_high H] {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout $library/$cell/$pin
-}
 
 # ============================================================================
 # Checks and output

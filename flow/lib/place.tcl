@@ -13,13 +13,24 @@ load_stage $build/2_floorplan.odb
 remove_buffers
 buffer_ports
 global_placement -timing_driven -density $place_density
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source flow/lib/scan.tcl
+stitch_scan_chains
 estimate_parasitics -placement
 
 # ============================================================================
 # Electrical repair
 # ============================================================================
 
+# Case analysis holds scan enable constant, which would leave its fanout of
+# every scan flop and clock gate unbuffered, so repair sees it free.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -placement
 
 # ============================================================================
@@ -38,4 +49,5 @@ estimate_parasitics -placement
 global_connect
 check_design
 report_stage 3_place
+remove_dead_ties
 write_stage $build/3_place.odb
