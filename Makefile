@@ -120,7 +120,8 @@ synth-top:      $(top)/1_synth.v
 floorplan-top:  $(top)/2_floorplan.odb
 place-top:      $(top)/3_place.odb
 groute-top:     $(top)/3_groute.guide
-	@python3 scripts/pin_access.py $(top)/3_groute.guide flow/dmap_top/pin_order.csv
+	@openroad -python -exit scripts/pin_access.py $(top)/3_place.odb $(top)/3_groute.guide flow/dmap_top/pin_order.csv \
+	  > $(top)/reports/pin_access.txt 2>&1; status=$$?; grep '^pin_access' $(top)/reports/pin_access.txt; exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -2,11 +2,21 @@
 # pin_access.py : every top pin reached by a guide on its own layer
 # ============================================================================
 
-# Run as: python3 scripts/pin_access.py GUIDE_FILE PIN_ORDER_FILE
+# Run as: openroad -python -exit scripts/pin_access.py DATABASE GUIDE_FILE PIN_ORDER_FILE
 
 import sys
 
-guide_path, order_path = sys.argv[1], sys.argv[2]
+import odb
+
+database_path, guide_path, order_path = sys.argv[1], sys.argv[2], sys.argv[3]
+
+# Net of each port, since a stitched scan output keeps its flop's net name
+database = odb.dbDatabase.create()
+odb.read_db(database, database_path)
+port_nets = {}
+for bterm in database.getChip().getBlock().getBTerms():
+    net = bterm.getNet()
+    port_nets[bterm.getName()] = net.getName() if net else None
 
 # Pin name, edge, layer and position in database units
 pins = {}
@@ -41,7 +51,7 @@ while index < len(lines):
 reached = {}
 missing = []
 for name, (edge, layer, x, y) in pins.items():
-    boxes = guides.get(name, [])
+    boxes = guides.get(port_nets.get(name), [])
     if any(box[4] == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
         reached[edge] = reached.get(edge, 0) + 1
     else:

@@ -6,6 +6,7 @@ set design           dmap_top
 set rtl_list         flow/dmap_top/rtl.f
 set flow_sdc         constraints/dmap_top.func.sdc
 set scan_enable      scan_en
+set held_ports       {scan_en test_mode}
 set max_route_layer  M7
 
 # ============================================================================

@@ -77,6 +77,7 @@ set synth_libs       {}
 set macro_lefs       {}
 array set macro_libs {ss {} tt {} ff {}}
 set scan_exclude     {}
+set held_ports       {}
 set scan_chains      8
 set scan_core_clock  clk
 set scan_ring_clock  ""

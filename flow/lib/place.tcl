@@ -26,11 +26,16 @@ estimate_parasitics -placement
 # Electrical repair
 # ============================================================================
 
-# Case analysis holds scan enable constant, which would leave its fanout of
-# every scan flop and clock gate unbuffered, so repair sees it free.
-unset_case_analysis [get_ports $scan_enable]
+# Case analysis holds the test controls at 0 in func, which would leave their
+# nets (scan enable reaches every scan flop and clock gate) unbuffered, so
+# repair sees them free.
+foreach port $held_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
-set_case_analysis 0 [get_ports $scan_enable]
+foreach port $held_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 estimate_parasitics -placement
 
 # ============================================================================
