@@ -24,6 +24,15 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
+# Reset assertion
+# ----------------------------------------------------------------------------
+
+# rst_n reaches the third reset flop through the clear pins of the first two,
+# and those arcs are not timed by default. Timing them checks that an
+# assertion within the rst_n budget resets the core on the third edge.
+set sta_preset_clear_arcs_enabled 1
+
+# ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
 

@@ -106,7 +106,7 @@ The findings are listed in the table below.
      - medium
      - An asynchronous reset assertion reaches synchronous resets and gate enables with no setup, so some flops reset a cycle later and a pending table loads partly.
      - Two more flops after each asynchronous-assertion synchronizer, and only their output drives resets, input masking and gate enables.
-     - ``rst_n`` timing at sign-off, ``core_reset`` (K3)
+     - assertion timed through the synchronizer's clear arcs (+190.9 ps at SS after placement, R04), ``core_reset`` (K3)
    * - DR-17
      - medium
      - Eight slices released from reset on different edges start on different words.
@@ -121,6 +121,10 @@ buffers by cause and the slice utilization. These runs have not been made
 yet, and the table says so until they are recorded under ``runs/``.
 
 DR-16 and DR-17 cannot be shown by a zero-delay simulation. They are covered
-by the timing of the ``rst_n`` input budget, which includes the assertion
-path from ``rst_n`` through the clear of the first two synchronizer flops,
-and by the recovery and removal checks at those flops.
+by the timing of the ``rst_n`` input budget: the constraints enable the
+timer's clear arcs, so the assertion path from ``rst_n`` through the clear of
+the first two synchronizer flops to the third is checked, and the release is
+checked as recovery and removal at the first two. At SS after placement the
+assertion path has +190.9 ps, recovery +371.5 ps and removal +39.2 ps, with
+ideal clocks. Both corners with the clock tree are judged at sign-off, which
+has not been run yet.
