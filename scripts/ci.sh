@@ -52,7 +52,7 @@ step top_floorplan     make floorplan-top THREADS="$threads"
 step tile_early        signoff run signoff/dmap_tile.toml --early build/dmap_tile/3_place.odb --out build/signoff/ci_tile_early -j "$jobs"
 step top_early         signoff run signoff/dmap_top.toml  --early build/dmap_top/2_floorplan.odb --out build/signoff/ci_top_early -j "$jobs"
 step floorplan_targets openroad -python -exit scripts/check_floorplan.py --top-db build/dmap_top/2_floorplan.odb --tile-db build/dmap_tile/2_floorplan.odb
-step floorplan_cases   openroad -python -exit scripts/check_floorplan.py --self-test
+step floorplan_cases   openroad -python -exit scripts/check_floorplan.py --self-test --top-db build/dmap_top/2_floorplan.odb --tile-db build/dmap_tile/2_floorplan.odb
 
 # ============================================================================
 # Tally
