@@ -55,6 +55,21 @@ step floorplan_targets openroad -python -exit scripts/check_floorplan.py --top-d
 step floorplan_cases   openroad -python -exit scripts/check_floorplan.py --self-test --top-db build/dmap_top/2_floorplan.odb --tile-db build/dmap_tile/2_floorplan.odb
 
 # ============================================================================
+# Four-state reset check, and its bad-input case
+# ============================================================================
+
+reset_x_bad_case() {
+  rm -rf build/reset_x/bad
+  mkdir -p build/reset_x
+  cp -r rtl build/reset_x/bad
+  patch -s -d build/reset_x/bad -p2 < tests/cases/reset_x/label_valid_no_reset.patch
+  ! scripts/reset_x.sh build/reset_x/bad
+}
+
+step reset_x           scripts/reset_x.sh
+step reset_x_case      reset_x_bad_case
+
+# ============================================================================
 # Tally
 # ============================================================================
 
