@@ -70,6 +70,18 @@ step reset_x           scripts/reset_x.sh
 step reset_x_case      reset_x_bad_case
 
 # ============================================================================
+# Vt mix of the placed tile, and its bad-input case
+# ============================================================================
+
+vt_mix_bad_case() {
+  IN=build/dmap_tile/3_place.odb OUT=build/ci/all_slvt.odb openroad -exit -no_init tests/cases/vt_mix/all_slvt.tcl
+  ! openroad -python -exit scripts/vt_mix.py build/ci/all_slvt.odb
+}
+
+step vt_mix            openroad -python -exit scripts/vt_mix.py build/dmap_tile/3_place.odb
+step vt_mix_case       vt_mix_bad_case
+
+# ============================================================================
 # Tally
 # ============================================================================
 
