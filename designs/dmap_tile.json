@@ -55,7 +55,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=power_up"
+      "+test=power_up",
+      "+test=scales",
+      "+test=commits"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0"

@@ -275,7 +275,10 @@ synchronizer's recovery window). The core keeps running. A ring reset alone
 never makes the core load, because the core loads only on a rising request
 and ignores the request while it sees the ring in reset. A commit whose
 request the core had already taken before the ring reset completes its load
-from the unchanged shadows.
+from the unchanged shadows. A commit whose request rises within the two
+core cycles before the core sees the ring reset may or may not load, and if
+it loads, it loads the unchanged shadows, so the configuration in use is
+either the old one or the committed one.
 
 7.3 Both resets
 ---------------

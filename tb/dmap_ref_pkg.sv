@@ -191,6 +191,19 @@ package dmap_ref_pkg;
     end
   endfunction
 
+  // D1 - D0 of every bit in units of 32, which is exact because the levels
+  // are 16 apart
+  function automatic void bit_differences(input logic [23:0] symbol, input bit format,
+                                          output int difference [8]);
+    /*verilator no_inline_task*/
+    int distance0 [8];
+    int distance1 [8];
+    bit_distances(symbol, format, distance0, distance1);
+    for (int i = 0; i < 8; i++) begin
+      difference[i] = (distance1[i] - distance0[i]) / 32;
+    end
+  endfunction
+
   // ==========================================================================
   // Scaling, rounding and saturation
   // ==========================================================================

@@ -59,9 +59,14 @@ module dmap_tb;
   int core_edge = 0;
   int ring_edge = 0;
 
+  function automatic void set_core_period(real period);
+    clk_period = period;
+    clk_high   = real'($rtoi(clk_period * 500.0)) / 1000.0;
+  endfunction
+
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.941;
-    clk_high = real'($rtoi(clk_period * 500.0)) / 1000.0;
+    set_core_period(clk_period);
     forever begin
       #(clk_period - clk_high);
       clk = 1'b1;
@@ -437,9 +442,14 @@ module dmap_tb;
   bit overflow_flag = 1'b0;
   int drop_count    = 0;
 
-  // Words of one tile accepted during a commit, by the scale they used
-  int old_scale_last [8];
-  int new_scale_first [8];
+  // Words of one tile accepted during a commit, by the scale they used.
+  // Back-to-back commits with a slow core clock open the next commit before
+  // the LLRs of the last are checked, so each commit keeps its own record.
+  localparam int COMMIT_WINDOWS = 16;
+
+  int commit_window = 0;
+  int old_scale_last [COMMIT_WINDOWS][8];
+  int new_scale_first [COMMIT_WINDOWS][8];
 
   function automatic void config_power_on();
     shadow_slots  = '0;
@@ -463,9 +473,10 @@ module dmap_tb;
     commit_slots  = shadow_slots;
     commit_count  = shadow_count;
     commit_scales = shadow_scales;
+    commit_window = (commit_window + 1) % COMMIT_WINDOWS;
     for (int t = 0; t < tiles; t++) begin
-      old_scale_last[t]  = -1;
-      new_scale_first[t] = 1 << 30;
+      old_scale_last[commit_window][t]  = -1;
+      new_scale_first[commit_window][t] = 1 << 30;
     end
   endfunction
 
@@ -618,6 +629,7 @@ module dmap_tb;
   typedef struct packed {
     logic [31:0] word;
     logic [3:0]  tile;
+    logic [3:0]  window;
     logic [3:0]  old_llr;
     logic [3:0]  new_llr;
   } llr_entry_t;
@@ -694,13 +706,15 @@ module dmap_tb;
   function automatic void check_llr(llr_entry_t entry, logic [3:0] seen, int position, int index);
     int tile;
     int word;
-    tile = int'(entry.tile);
-    word = int'(entry.word);
+    int window;
+    tile   = int'(entry.tile);
+    word   = int'(entry.word);
+    window = int'(entry.window);
     if (entry.old_llr != entry.new_llr) open_choices++;
-    if (seen == entry.old_llr && (entry.old_llr == entry.new_llr || word < new_scale_first[tile])) begin
-      if (entry.old_llr != entry.new_llr && word > old_scale_last[tile]) old_scale_last[tile] = word;
-    end else if (seen == entry.new_llr && word > old_scale_last[tile]) begin
-      if (word < new_scale_first[tile]) new_scale_first[tile] = word;
+    if (seen == entry.old_llr && (entry.old_llr == entry.new_llr || word < new_scale_first[window][tile])) begin
+      if (entry.old_llr != entry.new_llr && word > old_scale_last[window][tile]) old_scale_last[window][tile] = word;
+    end else if (seen == entry.new_llr && word > old_scale_last[window][tile]) begin
+      if (word < new_scale_first[window][tile]) new_scale_first[window][tile] = word;
     end else begin
       fail($sformatf("position %0d slice LLR %0d (word %0d, tile %0d): expected %0d%s, seen %0d",
                      position, index, word, tile, $signed(entry.old_llr),
@@ -787,6 +801,7 @@ module dmap_tb;
       for (int i = 0; i < count; i++) begin
         entry.word    = 32'(word);
         entry.tile    = 4'(tile);
+        entry.window  = 4'(commit_window);
         entry.old_llr = old_word[4*i +: 4];
         entry.new_llr = new_word[4*i +: 4];
         stream[k].push_back(entry);
@@ -1850,6 +1865,173 @@ module dmap_tb;
   endtask
 
   // ==========================================================================
+  // Test: scales
+  // ==========================================================================
+
+  // Clamped differences -16 to +16 in units of 32, one bin each
+  localparam int DIFFERENCE_BINS = 33;
+
+  function automatic int difference_bin(int difference);
+    if (difference < -16) return 0;
+    if (difference > 16) return DIFFERENCE_BINS - 1;
+    return difference + 16;
+  endfunction
+
+  // Tile t takes entry (commit + 3t) mod 20 of the list, so each commit
+  // spreads the list over the tiles and every tile meets every entry once
+  localparam int SCALE_COMMITS = 20;
+
+  int scale_list [SCALE_COMMITS] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 24, 63, 128, 255};
+
+  function automatic void rotate_scales(int commit);
+    for (int t = 0; t < tiles; t++) begin
+      table_scale[t] = scale_list[(commit + 3 * t) % SCALE_COMMITS];
+    end
+  endfunction
+
+  task automatic test_scales();
+    logic [23:0]  pool [2][DIFFERENCE_BINS];
+    bit           found [2][DIFFERENCE_BINS];
+    int           difference [8];
+    int           missing;
+    int           bin;
+    int           words;
+    logic [23:0]  symbol;
+    logic [383:0] data;
+
+    power_up();
+
+    // A symbol for every bin in both formats
+    for (int f = 0; f < 2; f++) begin
+      for (int b = 0; b < DIFFERENCE_BINS; b++) begin
+        found[f][b] = 1'b0;
+      end
+    end
+    missing = 2 * DIFFERENCE_BINS;
+    for (int attempt = 0; attempt < 100000 && missing > 0; attempt++) begin
+      symbol = source.symbol();
+      for (int f = 0; f < 2; f++) begin
+        bit_differences(symbol, f[0], difference);
+        for (int i = 0; i < llr_count(f[0]); i++) begin
+          bin = difference_bin(difference[i]);
+          if (!found[f][bin]) begin
+            found[f][bin] = 1'b1;
+            pool[f][bin]  = symbol;
+            missing--;
+          end
+        end
+      end
+    end
+    if (missing != 0) fail($sformatf("bench: %0d difference bins have no symbol", missing));
+
+    // SP and Gray words alternate from a strobe
+    set_slot(0, 0, 1);
+    set_slot(1, 1, 1);
+    write_table(2);
+    rotate_scales(0);
+    write_scales();
+    commit_now();
+
+    // Two positions per tile and word, so every tile gets every bin
+    words = (DIFFERENCE_BINS + 1) / 2;
+    for (int commit = 0; commit < SCALE_COMMITS; commit++) begin
+      for (int w = 0; w < words; w++) begin
+        data = random_word();
+        for (int k = 0; k < positions; k++) begin
+          bin = (2 * w + k % 2 + commit + k / 2) % (2 * words);
+          if (bin < DIFFERENCE_BINS) data[24*k +: 24] = pool[w % 2][bin];
+        end
+        queue_word(data, w == 0);
+      end
+
+      // The next scales go out as soon as this commit reads closed. The
+      // words are taken long before the COMMIT behind the eight writes, so
+      // each is checked against one scale only.
+      if (commit + 1 < SCALE_COMMITS) begin
+        rotate_scales(commit + 1);
+        write_scales();
+      end
+      wait_queue();
+      core_wait(1);
+      if (commit_open) fail("bench: the next commit opened before the words of this one were taken");
+      if (commit + 1 < SCALE_COMMITS) commit_now();
+    end
+    wait_drain();
+    if (active_count != 4'd1 || active_slots[0] != 9'h000 || active_slots[1] != 9'h100) begin
+      fail("bench: the scale words did not alternate SP and Gray");
+    end
+    commit_now();
+    check_status(0, 0);
+  endtask
+
+  // ==========================================================================
+  // Test: commits
+  // ==========================================================================
+
+  function automatic void spread_scales(int first, int step);
+    for (int t = 0; t < tiles; t++) begin
+      table_scale[t] = (first + step * t) % 256;
+    end
+  endfunction
+
+  // Small scales, then large ones, then a COMMIT with no new writes, each
+  // sent as soon as the commit before it reads closed, or a few ring cycles
+  // later
+  task automatic back_to_back(int round, int spacing);
+    spread_scales(2 + round, 1);
+    write_scales();
+    commit_now();
+    ring_bubbles(spacing);
+    spread_scales(250 - 3 * round, -23);
+    write_scales();
+    commit_now();
+    ring_bubbles(spacing);
+    commit_now();
+  endtask
+
+  // A core clock much slower than ring_clk keeps the acknowledge high for
+  // many ring cycles after the request falls. A commit that closed before
+  // the acknowledge fell would meet the old acknowledge with its request.
+  localparam real SLOW_PERIOD = 200.3;
+
+  task automatic test_commits();
+    int  spacing [4] = '{0, 1, 3, 7};
+    real period;
+
+    power_up();
+    set_slot(0, 0, 5);
+    set_slot(1, 1, 3);
+    write_table(2);
+    spread_scales(40, 9);
+    write_scales();
+    commit_now();
+    traffic_on = 1'b1;
+    gap_period = 16;
+
+    // Full speed
+    for (int round = 0; round < 4; round++) begin
+      back_to_back(round, spacing[round]);
+      core_wait(40);
+    end
+
+    // Slow core clock
+    period = clk_period;
+    set_core_period(SLOW_PERIOD);
+    for (int round = 0; round < 4; round++) begin
+      back_to_back(round + 4, spacing[round]);
+      core_wait(4);
+    end
+    set_core_period(period);
+    core_wait(40);
+
+    traffic_on = 1'b0;
+    gap_period = 0;
+    wait_drain();
+    commit_now();
+    check_status(0, 0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1857,9 +2039,11 @@ module dmap_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     source.seed(seed);
-    for (int t = 0; t < tiles; t++) begin
-      old_scale_last[t]  = -1;
-      new_scale_first[t] = 1 << 30;
+    for (int w = 0; w < COMMIT_WINDOWS; w++) begin
+      for (int t = 0; t < tiles; t++) begin
+        old_scale_last[w][t]  = -1;
+        new_scale_first[w][t] = 1 << 30;
+      end
     end
     $display("NOTE test %s, seed %0d, clk period %.3f ns, ring_clk period %.3f ns",
              test_name, seed, clk_period, RING_PERIOD);
@@ -1874,6 +2058,8 @@ module dmap_tb;
       "ring_reset":  test_ring_reset();
       "ring":        test_ring();
       "power_up":    test_power_up();
+      "scales":      test_scales();
+      "commits":     test_commits();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
