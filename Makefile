@@ -89,7 +89,7 @@ endef
 # ============================================================================
 
 tile        := build/dmap_tile
-tile_source ?= $(tile)/3_place.odb
+tile_source ?= $(firstword $(wildcard $(tile)/6_final.odb) $(tile)/3_place.odb)
 tile_views  := $(tile)/views/dmap_tile.lef $(foreach corner,ss tt ff,$(tile)/views/dmap_tile_$(corner).lib)
 
 $(eval $(call block_stages,dmap_tile,))
@@ -140,3 +140,40 @@ clean:
 	rm -rf $(tile) $(top)
 
 FORCE:
+
+# ============================================================================
+# dmap_tile back end
+# ============================================================================
+
+.PHONY: cts-tile route-tile final-tile signoff-tile
+
+klayout_version := $(shell klayout -v 2>/dev/null)
+backend_files    = flow/lib/corners.tcl $(call block_files,dmap_tile) $(call sdc_files,dmap_tile)
+
+$(tile)/cts.hash: $(tile)/3_place.odb FORCE
+	$(call refresh,$(openroad_run),$(tile)/3_place.odb flow/lib/cts.tcl $(backend_files))
+
+$(tile)/4_cts.odb: $(tile)/cts.hash
+	$(call run,dmap_tile,cts,$(OPENROAD) flow/lib/cts.tcl)
+
+$(tile)/route.hash: $(tile)/4_cts.odb FORCE
+	$(call refresh,$(openroad_run),$(tile)/4_cts.odb flow/lib/route.tcl $(backend_files))
+
+$(tile)/5_route.odb: $(tile)/route.hash
+	$(call run,dmap_tile,route,$(OPENROAD) flow/lib/route.tcl)
+
+$(tile)/final.hash: $(tile)/5_route.odb FORCE
+	$(call refresh,$(openroad_run) $(klayout_version),$(tile)/5_route.odb flow/lib/finish.tcl $(backend_files))
+
+$(tile)/6_final.odb: $(tile)/final.hash
+	$(call run,dmap_tile,final,$(OPENROAD) flow/lib/finish.tcl)
+
+$(tile)/6_final.def $(tile)/6_final.gds $(tile)/6_final.v: $(tile)/6_final.odb
+
+cts-tile:   $(tile)/4_cts.odb
+route-tile: $(tile)/5_route.odb
+final-tile: $(tile)/6_final.gds
+	@$(MAKE) views-tile
+
+signoff-tile: final-tile
+	signoff run signoff/dmap_tile.toml -j 4 --out build/signoff/dmap_tile

@@ -39,8 +39,17 @@ if {$view eq "lef"} {
   puts -nonewline $channel $text
   close $channel
 
+  # A database from the clock tree on has its clock propagated, and a routed
+  # one is extracted rather than estimated.
+  regexp {(\d)_\w+\.odb$} $source -> stage
+  set ::clock_tree_built [expr {$stage >= 4}]
   read_constraints $sdc
   set_parasitic_rc
-  estimate_parasitics -placement
+  if {$stage >= 5} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 }

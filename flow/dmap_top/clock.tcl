@@ -1,0 +1,250 @@
+# ============================================================================
+# clock.tcl : dmap_top settings from clock tree to routing
+# ============================================================================
+
+# Clock tree
+set clock_buffers    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root       BUFx12_ASAP7_75t_L
+
+# Port buffers
+set scan_out_buffer  BUFx2_ASAP7_75t_R
+
+# Repair margins in ps
+set setup_margin     10
+set hold_margin      10
+
+# SRAM clock branch, advance and allowance for its buffer and wire in ps
+set sram_master      fakeram7_128x64
+set sram_clock       clk
+set sram_buffer      BUFx12_ASAP7_75t_L
+set sram_corner      fast
+set sram_advance     60
+set sram_wire_margin 30
+
+# An advance beyond the target costs setup into the SRAM, so a tap 2 ps
+# earlier than needed is taken only if it is at least 1 um nearer.
+set sram_extra_cost  0.5
+
+# ============================================================================
+# Tile insertion delay
+# ============================================================================
+
+# The tree builder clocks each tile early by the insertion delay in its
+# Liberty view. A view written before the tile's own tree gives 0 at the
+# shortest path and the unbuffered clock net at the longest, which would
+# clock the tiles far too early, so such a view stops the stage.
+proc tile_insertion {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set insertion {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $text -> value]} {
+      error "$file has no $type on its clock pin"
+    }
+    lappend insertion $value
+  }
+  lassign $insertion shortest longest
+  if {$shortest <= 0.0} {
+    error "$file has no clock tree inside (insertion $shortest to $longest ps): write the tile's views from its clock tree or later"
+  }
+  return $insertion
+}
+
+proc check_tile_views {} {
+  foreach corner {ss ff} {
+    foreach file $::macro_libs($corner) {
+      if {![string match *dmap_tile_* [file tail $file]]} continue
+      lassign [tile_insertion $file] shortest longest
+      puts [format "tile insertion %s %6.1f to %6.1f ps" $corner $shortest $longest]
+    }
+  }
+}
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# The tree builder would put the SRAMs on the tiles' macro tree and clock
+# them well before or after their registers. Their clock pins are taken off
+# the net ahead of the tree and hung on it afterwards.
+proc detach_sram_clocks {} {
+  set ::sram_clocks {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    set pin [$inst findITerm clk]
+    lappend ::sram_clocks [$inst getName]
+    $pin disconnect
+  }
+  puts "detached [llength $::sram_clocks] SRAM clock pins"
+}
+
+# Arrival at a clock pin, midway between early and late, in ps
+proc clock_arrival {pin clock corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock $corner]} {
+    error "no $clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+# Clock pins of the registers that launch into an SRAM's inputs
+proc sram_launch_pins {name} {
+  set inputs [get_pins -quiet $name/* -filter "direction == input"]
+  set pins {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# Free-running nets of the SRAM clock's tree, each with one load pin and
+# the load pins' locations. The tree builder names them clknet_*_clk, or
+# clknet_*_clk_regs on the register tree, while nets behind a clock gate
+# carry the gate's net name and are left out.
+proc free_clock_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {$name ne $::sram_clock && ![regexp "^clknet_\[0-9_\]+_${::sram_clock}(_regs)?\$" $name]} continue
+    set points {}
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend points [$iterm getAvgXY]
+      if {$load eq ""} { set load [get_pins [$iterm getName]] }
+    }
+    if {$load ne ""} { lappend found $net $load $points }
+  }
+  return $found
+}
+
+# Mean arrival of an SRAM's launching registers, and the SRAM's advance on
+# them, in ps
+proc launch_mean {name corner} {
+  set total 0.0
+  set launch [sram_launch_pins $name]
+  foreach pin $launch {
+    set total [expr {$total + [clock_arrival $pin $::sram_clock $corner]}]
+  }
+  return [expr {$total / [llength $launch]}]
+}
+
+proc sram_advance {name corner} {
+  set mean [launch_mean $name $corner]
+  set clock [clock_arrival [get_pins $name/clk] $::sram_clock $corner]
+  return [list $mean [expr {$mean - $clock}]]
+}
+
+# The tap of an SRAM's clock buffer: a nearby free-running net of the tree
+# that arrives the margin ahead of the launching registers' mean. The nets
+# near the root span the band, so the choice weighs the wire to the tap
+# against extra advance.
+proc sram_tap {name target candidates} {
+  set pin [[[ord::get_db_block] findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] ok x y
+  set tap {}
+  set best 1e12
+  foreach {candidate arrival points} $candidates {
+    if {$arrival > $target} continue
+    foreach point $points {
+      lassign $point ok px py
+      set distance [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]
+      set cost [expr {$distance + $::sram_extra_cost * ($target - $arrival)}]
+      if {$cost < $best} {
+        set best $cost
+        set tap [list $candidate $px $py $distance]
+      }
+    }
+  }
+  if {![llength $tap]} {
+    error "no clock net reaches $name $::sram_advance ps ahead of its registers"
+  }
+  return $tap
+}
+
+# Each SRAM gets a buffer of its own at the tap, which keeps the wire to
+# the SRAM off the tree's net. The advance is judged at the fast corner,
+# where the hold of the SRAM inputs is tightest, and an SRAM that falls
+# short once the buffers are in is moved to an earlier tap.
+proc attach_sram_clocks {} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach {net load points} [free_clock_nets] {
+    lappend candidates $net [clock_arrival $load $::sram_clock $::sram_corner] $points
+  }
+  set master [[ord::get_db] findMaster $::sram_buffer]
+  set index 0
+  foreach name $::sram_clocks {
+    incr index
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+    set wire [odb::dbNet_create $block sram_clock_$index]
+    $wire setSigType CLOCK
+    [$buffer findITerm Y] connect $wire
+    [[$block findInst $name] findITerm clk] connect $wire
+    set margin($name) $::sram_wire_margin
+    set buffers($name) $buffer
+  }
+
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved 0
+    foreach name $::sram_clocks {
+      if {$pass > 1} {
+        lassign [sram_advance $name $::sram_corner] mean advance
+        if {$advance >= $::sram_advance} continue
+        set margin($name) [expr {$margin($name) + $::sram_advance - $advance + 5}]
+      } else {
+        set mean [launch_mean $name $::sram_corner]
+      }
+      set target [expr {$mean - $::sram_advance - $margin($name)}]
+      lassign [sram_tap $name $target $candidates] branch x y distance
+      set input [$buffers($name) findITerm A]
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect $branch
+      $buffers($name) setLocation $x $y
+      $buffers($name) setPlacementStatus PLACED
+      set branches($name) [list [$branch getName] $distance]
+      incr moved
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    puts "SRAM clock taps, pass $pass: $moved placed"
+    if {!$moved} break
+  }
+
+  set ::sram_branches {}
+  foreach name $::sram_clocks {
+    lappend ::sram_branches $name {*}$branches($name)
+  }
+  report_sram_clocks
+}
+
+proc report_sram_clocks {} {
+  sta::worst_slack_cmd max
+  utl::teeFileBegin $::reports/4_cts.sram.rpt
+  puts [format "%-42s %-28s %6s %8s %8s %8s %8s" SRAM branch "um" "ff regs" "ff adv" "ss regs" "ss adv"]
+  foreach {name branch distance} $::sram_branches {
+    set line [format "%-42s %-28s %6.1f" $name $branch $distance]
+    foreach corner {fast slow} {
+      append line [format " %8.1f %8.1f" {*}[sram_advance $name $corner]]
+    }
+    puts $line
+  }
+  utl::teeFileEnd
+}
+
+# ============================================================================
+# Stage procedures
+# ============================================================================
+
+proc before_clock_tree {} {
+  check_tile_views
+  detach_sram_clocks
+}
+
+proc after_clock_tree {} {
+  attach_sram_clocks
+}

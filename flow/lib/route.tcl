@@ -1,0 +1,70 @@
+# ============================================================================
+# route.tcl : global route, repair, fill and detailed route
+# ============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/$block/clock.tcl
+load_corners $build/4_cts.odb 1
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+global_route \
+  -guide_file             $build/5_route.guide \
+  -congestion_report_file $reports/5_groute_congestion.rpt
+estimate_parasitics -global_routing
+report_corners 5_groute
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+
+global_route -start_incremental
+foreach port $held_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design
+foreach port $held_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_groute_repair_congestion.rpt
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# The decap cells carry M1 inside, so every gap is filled ahead of detailed
+# routing and the router keeps its vias clear of them. Fill must match the Vt
+# implant of its neighbours, so every flavour is offered.
+set fill_cells {}
+foreach vt $vt_list {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt_lef_tag($vt)
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+
+# ASAP7's technology LEF has no antenna rules, so this check can only confirm
+# that none are broken.
+check_antennas -report_file $reports/5_route_antenna.rpt
+
+# ============================================================================
+# Checks and output
+# ============================================================================
+
+check_design
+write_stage $build/5_route.odb
