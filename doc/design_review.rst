@@ -61,22 +61,22 @@ The findings are listed in the table below.
      - medium
      - A buffered 50 ps SRAM clock advance is 25 ps at FF, and up to 1,168 SRAM inputs miss hold.
      - The advance is sized at FF (at least 60 ps).
-     - first top clock-tree run (not yet run)
+     - run R06: advance 58.2 to 107.4 ps at FF, worst SRAM input hold +40.8 ps, no hold buffer on an SRAM input (one SRAM 1.8 ps short of 60 ps)
    * - DR-08
      - medium
      - 150 ps ring hold uncertainty needs about 4,000 hold buffers.
      - Ring stages alternate clock edges, and shadows load from a stage of the other edge.
-     - first top routed run (not yet run)
+     - run R06: not met yet, 10,723 ring-domain hold buffers, caused by the same-edge hops of the ring scan chain (open)
    * - DR-09
      - medium
      - 0.11 um2 a cell leaves too little for scan flops, so the tile runs near 67%.
      - Plan at 0.13 um2 a cell and derive the outlines from the first synthesis.
-     - first synthesis and tile placement
+     - runs R01 and R03: 5,673 cells, 58.6% at the floorplan
    * - DR-10
      - medium
      - The packer slice between the SRAMs is nearly full.
      - Only SRAM-facing registers sit in the slice, under a soft blockage.
-     - first top placement
+     - run R06: slices hold at most 14.5% of their free area after hold repair, no global-route overflow at the slice mouths
    * - DR-11
      - low
      - A partial slice waits for input, so a bench that waits for every LLR times out.
@@ -117,8 +117,12 @@ The findings are listed in the table below.
 =====================
 
 DR-07, DR-08 and DR-10 are covered by layout runs that record the hold
-buffers by cause and the slice utilization. These runs have not been made
-yet, and the table says so until they are recorded under ``runs/``.
+buffers by cause and the slice utilization. Run R06 built the top's first
+clock trees. The SRAM advance works, and the slices stay open. DR-08 is not
+met yet: the ring's functional paths join opposite edges as planned, but the
+ring scan chain puts same-edge flops next to each other, so each of its 890
+hops needs about 150 ps of added hold delay. The chain order (alternating
+edges, or lockup latches) is the open fix.
 
 DR-16 and DR-17 cannot be shown by a zero-delay simulation. They are covered
 by the timing of the ``rst_n`` input budget: the constraints enable the

@@ -11,30 +11,38 @@ level `dmap_top`, with a register ring on its own clock.
 ![Placed top level](runs/r04_top_placed.png)
 
 The placed top (run R04): tiles in blue on the band, SRAM pairs in orange,
-standard cells in grey, the 1,031 south pins in red.
+standard cells in grey, the 1,031 south pins in red. The routed tile is in
+`runs/r05_tile_routed.png`.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow
-through placement and a global-route probe are in place at both levels; the
-clock trees, routing, GDS, the Vt recovery and the full `signoff run` have
-not been run yet. The table compares the specification's targets with what
-has been measured so far.
+The design is **not signed off**. The tile has been taken to GDS and
+through a whole `signoff run` (run R05); the top has been placed, routed
+globally, and given its first clock trees (run R06), but it is not routed,
+and its hold repair does not converge yet because the ring scan chain's
+same-edge hops need over 10,000 hold buffers. The Vt recovery ECO, flat
+timing across both levels, the scan shift simulation and the hand-off views
+of the top have not been made. The table compares the specification's
+targets with what has been measured so far.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols a cycle | 16.00 | bench `workload`, `signoff --only bench` |
 | Label latency | at most 8 cycles | 6 cycles | bench, every run checks it |
-| LLRs | bit-exact with the model | bit-exact, 2,048 model vectors | bench `vectors` |
-| Tile setup at SS, func | WNS >= 0 at 941 ps | +126.6 ps after placement | R03b, commit 39dad83 |
+| LLRs | bit-exact with the model | bit-exact, 2,048 model vectors | bench `vectors`, `scales` |
+| Tile setup at SS, func | WNS >= 0 at 941 ps | +92.2 ps, routed and extracted | R05 |
+| Tile hold at FF | met | +6.2 ps | R05 |
+| Tile static IR drop | 1.0% | 0.24% | R05 |
+| Tile DRC, LVS, routing | clean | clean, 0 router violations | R05 |
 | Top setup at SS, func | WNS >= 0 at 941 ps | +151.5 ps placed, +131.9 ps at global route | R04, commit 39dad83 |
-| Hold at FF | met | not run (no clock tree yet) | |
-| Tile utilization | 58% at start | 58.6% at floorplan, 60% placed | R03b |
+| Top hold at FF | met | not met, hold repair stops at 6,068 buffers | R06 |
+| Top port-register skew | 30 ps against the mean | 56.8 ps at SS | R06 |
+| Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
 | Top outline | 3:1, long side south | 464.8 x 154.9 um (3.00) | R04 |
 | Channels between tiles | at most 10 um | 9.98 um | R04 |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
-| Static IR drop | 3% per rail (1.0% tile, 2.0% top) | not run | |
-| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | not run | |
+| Top static IR drop | 2.0% | not run | |
+| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | before the ECO: tile RVT 96.2%, SLVT 0% | `scripts/vt_mix.py` |
 | Tile cells | 24,000 planned | 5,673 (plan corrected) | R01 |
 
 ## Layout of the repository
@@ -69,6 +77,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants`
 at both levels, the tile through placement and the top through its
 floorplan, `signoff run --early` on both, and the floorplan and scan target
-check with its bad-input cases. Other targets: `make place-tile`,
-`make views-tile`, `make place-top`, `make groute-top`. `build/` may be a
+check with its bad-input cases, the four-state reset check
+(`scripts/reset_x.sh`) and the Vt mix check, each with a bad input that
+must fail. Other targets: `make place-tile`, `make final-tile`,
+`make signoff-tile`, `make views-tile`, `make place-top`, `make groute-top`. `build/` may be a
 link to a cache folder; every result is rebuilt from committed files.
