@@ -19,6 +19,7 @@ R02b  dmap_top     (working)  placement    +111.7     0              -126.2     
 R03a  dmap_tile    (working)  placement    +150.3     0              +12.7             814          r03_scan_stitching
 R03b  dmap_tile    39dad83    placement    +126.6     0              -9.9              795          r03_scan_stitching
 R04   dmap_top     39dad83    global route +131.9     0              -137.5     0      21,168       r04_top_placement
+R05   dmap_tile    ef582a3    sign-off     +92.8      0              +13.4      0      841.7        r05_tile_backend
 R06   dmap_top     (working)  clock tree   +11.9      0              +3.8       0      22,708       r06_top_clock_tree
 ===== ============ ========== ============ ========== ============== ========== ====== ============ ===================
 

@@ -36,7 +36,7 @@ proc count_instances {pattern} {
   return $count
 }
 
-# Setup and hold of each corner, then the stage report of report_stage
+# Setup and hold of each corner, with its worst paths
 proc report_corners {stage} {
   set file $::reports/$stage.corners.rpt
   utl::teeFileBegin $file

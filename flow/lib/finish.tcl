@@ -66,8 +66,7 @@ file rename -force $build/6_final.part.gds $build/6_final.gds
 # Extracted timing
 # ============================================================================
 
-# One SPEF read for each corner, because a single read leaves the fast
-# corner on the slow one's annotation.
+# Each corner reads the SPEF on its own, so that both are annotated
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef

@@ -1,0 +1,15 @@
+name,figure,value
+dmap_tile,bench_cycles,2651
+dmap_tile,bench_symbols_per_cycle,16
+dmap_tile,cell_area_um2,841.703
+dmap_tile,core_area_um2,1331.88
+dmap_tile,die_area_um2,1415.58
+dmap_tile,excepted_endpoints,0
+dmap_tile,exceptions,2
+dmap_tile,hold_slack_ns,0.013382
+dmap_tile,period_ns,0.941
+dmap_tile,power_mw,3.38539
+dmap_tile,setup_slack_ns,0.09276
+dmap_tile,synth_cells,5673
+dmap_tile,timed_endpoints,3292
+dmap_tile,wire_length_um,18151.3

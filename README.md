@@ -16,8 +16,9 @@ standard cells in grey, the 1,031 south pins in red. The routed tile is in
 
 ## Status
 
-The design is **not signed off**. The tile has been taken to GDS and
-through a whole `signoff run` (run R05); the top has been placed, routed
+The design is **not signed off**. The tile has been taken to GDS and its
+whole `signoff run` gives `SIGNOFF PASS` before the Vt recovery ECO (run
+R05); the top has been placed, routed
 globally, and given its first clock trees (run R06), but it is not routed,
 and its hold repair does not converge yet because the ring scan chain's
 same-edge hops need over 10,000 hold buffers. The Vt recovery ECO, flat
@@ -30,14 +31,14 @@ targets with what has been measured so far.
 | Throughput | 16 symbols a cycle | 16.00 | bench `workload`, `signoff --only bench` |
 | Label latency | at most 8 cycles | 6 cycles | bench, every run checks it |
 | LLRs | bit-exact with the model | bit-exact, 2,048 model vectors | bench `vectors`, `scales` |
-| Tile setup at SS, func | WNS >= 0 at 941 ps | +92.2 ps, routed and extracted | R05 |
-| Tile hold at FF | met | +6.2 ps | R05 |
-| Tile static IR drop | 1.0% | 0.24% | R05 |
+| Tile setup at SS, func | WNS >= 0 at 941 ps | +92.8 ps, routed and extracted | R05 |
+| Tile hold at FF | met | +13.4 ps | R05 |
+| Tile static IR drop | 1.0% | 0.25% | R05 |
 | Tile DRC, LVS, routing | clean | clean, 0 router violations | R05 |
 | Top setup at SS, func | WNS >= 0 at 941 ps | +151.5 ps placed, +131.9 ps at global route | R04, commit 39dad83 |
 | Top hold at FF | met | not met, hold repair stops at 6,068 buffers | R06 |
 | Top port-register skew | 30 ps against the mean | 56.8 ps at SS | R06 |
-| Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
+| Tile utilization | 58% at start | 58.6% at floorplan, 63.8% routed | R03b, R05 |
 | Top outline | 3:1, long side south | 464.8 x 154.9 um (3.00) | R04 |
 | Channels between tiles | at most 10 um | 9.98 um | R04 |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
