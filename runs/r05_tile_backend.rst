@@ -8,12 +8,13 @@ R05 Tile clock tree, routing and sign-off
 The placed tile of R03 was taken through the clock tree, routing and
 finishing by the new stages ``cts``, ``route`` and ``final``
 (``make final-tile``, THREADS=4), and its views are now written from
-``6_final.odb``. The last build took 41 s for synthesis, 22 s for the
-floorplan, 50 s for placement, 85 s for the clock tree, 1,554 s for routing,
+``6_final.odb``. A build from synthesis took 41 s for synthesis, 22 s for
+the floorplan, 50 s for placement, 85 s for the clock tree, 1,554 s for routing,
 62 s for finishing and about 70 s for the four views. Each
 ``signoff run signoff/dmap_tile.toml -j 4`` took 11 to 14 minutes. The
-last build and run were made on commit ef582a3, whose flow files differ
-from the next commit only in two comments.
+figures come from commit ef582a3. A rebuild on commit 542f703, whose flow
+files differ from it only in two comments, gave the same ``6_final.odb``
+byte for byte, and ``make signoff-tile`` on it gave SIGNOFF PASS again.
 
 .. image:: r05_tile_routed.png
 
