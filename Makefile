@@ -2,12 +2,14 @@
 # Makefile : implementation flow of dmap_tile and dmap_top
 # ============================================================================
 
-THREADS     ?= 4
+# Each block's runs repeat exactly only at a fixed thread count
+threads_dmap_tile := 4
+threads_dmap_top  := 8
 FLOW_SDC    ?=
 SHELL       := /bin/bash
 MAKEFLAGS   += --no-print-directory
 
-OPENROAD    := openroad -exit -no_init -threads $(THREADS)
+openroad     = openroad -exit -no_init -threads $(threads_$(1))
 YOSYS       := yosys
 
 .DELETE_ON_ERROR:
@@ -24,9 +26,12 @@ all: views-tile place-top
 # depends on a hash file that is rewritten only when the hashes differ.
 yosys_run        := $(shell yosys -V 2>/dev/null)
 openroad_version := $(shell openroad -version 2>/dev/null | head -1)
-openroad_run      = $(openroad_version) threads=$(THREADS) sdc=$(FLOW_SDC)
+openroad_run      = $(openroad_version) threads=$(threads_$(1)) sdc=$(FLOW_SDC)
 rtl_files    = $(shell grep -v '^//' flow/$(1)/rtl.f 2>/dev/null)
-block_files  = flow/lib/common.tcl $(shell find flow/$(1) -type f 2>/dev/null | sort)
+setup_files  = flow/lib/common.tcl flow/$(1)/setup.tcl
+synth_files  = $(call setup_files,$(1)) flow/$(1)/rtl.f
+plan_files   = $(call setup_files,$(1)) flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pin_order.csv)
+clock_files  = $(call setup_files,$(1)) flow/$(1)/clock.tcl
 sdc_files    = $(sort $(wildcard constraints/$(1).*.sdc)) $(FLOW_SDC) /opt/signoff/sdc.tcl
 
 # $(1) tool and settings, $(2) input files
@@ -59,28 +64,28 @@ endef
 define block_stages
 
 build/$(1)/synth.hash: $(2) FORCE
-	$$(call refresh,$$(yosys_run),flow/lib/synth.tcl $$(call block_files,$(1)) $$(call rtl_files,$(1)) $(2))
+	$$(call refresh,$$(yosys_run),flow/lib/synth.tcl $$(call synth_files,$(1)) $$(call rtl_files,$(1)) $(2))
 
 build/$(1)/1_synth.v: build/$(1)/synth.hash
 	$$(call run,$(1),synth,$(YOSYS) -c flow/lib/synth.tcl)
 
 build/$(1)/floorplan.hash: build/$(1)/1_synth.v $(2) FORCE
-	$$(call refresh,$$(openroad_run),build/$(1)/1_synth.v flow/lib/floorplan.tcl $$(call block_files,$(1)) $$(call sdc_files,$(1)) $(2))
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/1_synth.v flow/lib/floorplan.tcl $$(call plan_files,$(1)) $$(call sdc_files,$(1)) $(2))
 
 build/$(1)/2_floorplan.odb: build/$(1)/floorplan.hash
-	$$(call run,$(1),floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+	$$(call run,$(1),floorplan,$$(call openroad,$(1)) flow/lib/floorplan.tcl)
 
 build/$(1)/place.hash: build/$(1)/2_floorplan.odb $(2) FORCE
-	$$(call refresh,$$(openroad_run),build/$(1)/2_floorplan.odb flow/lib/place.tcl $$(call block_files,$(1)) $$(call sdc_files,$(1)) $(2))
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan.tcl $$(call setup_files,$(1)) $$(call sdc_files,$(1)) $(2))
 
 build/$(1)/3_place.odb: build/$(1)/place.hash
-	$$(call run,$(1),place,$(OPENROAD) flow/lib/place.tcl)
+	$$(call run,$(1),place,$$(call openroad,$(1)) flow/lib/place.tcl)
 
 build/$(1)/groute.hash: build/$(1)/3_place.odb FORCE
-	$$(call refresh,$$(openroad_run),build/$(1)/3_place.odb flow/lib/groute.tcl $$(call block_files,$(1)) $$(call sdc_files,$(1)))
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/3_place.odb flow/lib/groute.tcl $$(call setup_files,$(1)) $$(call sdc_files,$(1)))
 
 build/$(1)/3_groute.guide: build/$(1)/groute.hash
-	$$(call run,$(1),groute,$(OPENROAD) flow/lib/groute.tcl)
+	$$(call run,$(1),groute,$$(call openroad,$(1)) flow/lib/groute.tcl)
 
 endef
 
@@ -95,13 +100,13 @@ tile_views  := $(tile)/views/dmap_tile.lef $(foreach corner,ss tt ff,$(tile)/vie
 $(eval $(call block_stages,dmap_tile,))
 
 $(tile)/views.hash: $(tile_source) FORCE
-	$(call refresh,$(openroad_run),$(tile_source) flow/lib/views.tcl $(call block_files,dmap_tile) $(call sdc_files,dmap_tile))
+	$(call refresh,$(call openroad_run,dmap_tile),$(tile_source) flow/lib/views.tcl $(call setup_files,dmap_tile) $(call sdc_files,dmap_tile))
 
 $(tile)/views/dmap_tile.lef: $(tile)/views.hash
-	$(call run,dmap_tile,views_lef,$(OPENROAD) flow/lib/views.tcl,VIEW=lef VIEW_SOURCE=$(tile_source))
+	$(call run,dmap_tile,views_lef,$(call openroad,dmap_tile) flow/lib/views.tcl,VIEW=lef VIEW_SOURCE=$(tile_source))
 
 $(tile)/views/dmap_tile_%.lib: $(tile)/views.hash
-	$(call run,dmap_tile,views_$*,$(OPENROAD) flow/lib/views.tcl,VIEW=$* VIEW_SOURCE=$(tile_source))
+	$(call run,dmap_tile,views_$*,$(call openroad,dmap_tile) flow/lib/views.tcl,VIEW=$* VIEW_SOURCE=$(tile_source))
 
 synth-tile:     $(tile)/1_synth.v
 floorplan-tile: $(tile)/2_floorplan.odb
@@ -142,33 +147,41 @@ clean:
 FORCE:
 
 # ============================================================================
-# dmap_tile back end
+# Back end of one block
 # ============================================================================
 
-.PHONY: cts-tile route-tile final-tile signoff-tile
+.PHONY: cts-tile route-tile final-tile signoff-tile cts-top route-top final-top
 
 klayout_version := $(shell klayout -v 2>/dev/null)
-backend_files    = flow/lib/corners.tcl $(call block_files,dmap_tile) $(call sdc_files,dmap_tile)
+backend_files    = flow/lib/corners.tcl $(call clock_files,$(1)) $(call sdc_files,$(1))
 
-$(tile)/cts.hash: $(tile)/3_place.odb FORCE
-	$(call refresh,$(openroad_run),$(tile)/3_place.odb flow/lib/cts.tcl $(backend_files))
+# $(1) block, $(2) views of hardened blocks that it instantiates
+define block_backend
 
-$(tile)/4_cts.odb: $(tile)/cts.hash
-	$(call run,dmap_tile,cts,$(OPENROAD) flow/lib/cts.tcl)
+build/$(1)/cts.hash: build/$(1)/3_place.odb $(2) FORCE
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/3_place.odb flow/lib/cts.tcl $$(call backend_files,$(1)) $(2))
 
-$(tile)/route.hash: $(tile)/4_cts.odb FORCE
-	$(call refresh,$(openroad_run),$(tile)/4_cts.odb flow/lib/route.tcl $(backend_files))
+build/$(1)/4_cts.odb: build/$(1)/cts.hash
+	$$(call run,$(1),cts,$$(call openroad,$(1)) flow/lib/cts.tcl)
 
-$(tile)/5_route.odb: $(tile)/route.hash
-	$(call run,dmap_tile,route,$(OPENROAD) flow/lib/route.tcl)
+build/$(1)/route.hash: build/$(1)/4_cts.odb FORCE
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/4_cts.odb flow/lib/route.tcl $$(call backend_files,$(1)) $(2))
 
-$(tile)/final.hash: $(tile)/5_route.odb FORCE
-	$(call refresh,$(openroad_run) $(klayout_version),$(tile)/5_route.odb flow/lib/finish.tcl $(backend_files))
+build/$(1)/5_route.odb: build/$(1)/route.hash
+	$$(call run,$(1),route,$$(call openroad,$(1)) flow/lib/route.tcl)
 
-$(tile)/6_final.odb: $(tile)/final.hash
-	$(call run,dmap_tile,final,$(OPENROAD) flow/lib/finish.tcl)
+build/$(1)/final.hash: build/$(1)/5_route.odb FORCE
+	$$(call refresh,$$(call openroad_run,$(1)) $$(klayout_version),build/$(1)/5_route.odb flow/lib/finish.tcl $$(call backend_files,$(1)) $(2) $(3))
 
-$(tile)/6_final.def $(tile)/6_final.gds $(tile)/6_final.v: $(tile)/6_final.odb
+build/$(1)/6_final.odb: build/$(1)/final.hash
+	$$(call run,$(1),final,$$(call openroad,$(1)) flow/lib/finish.tcl)
+
+build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb
+
+endef
+
+$(eval $(call block_backend,dmap_tile,,))
+$(eval $(call block_backend,dmap_top,$(tile_views),$(tile)/6_final.gds))
 
 cts-tile:   $(tile)/4_cts.odb
 route-tile: $(tile)/5_route.odb
@@ -177,3 +190,44 @@ final-tile: $(tile)/6_final.gds
 
 signoff-tile: final-tile
 	signoff run signoff/dmap_tile.toml -j 4 --out build/signoff/dmap_tile
+
+cts-top:    $(top)/4_cts.odb
+route-top:  $(top)/5_route.odb
+final-top:  $(top)/6_final.gds
+
+# ============================================================================
+# Hand-off views of dmap_top
+# ============================================================================
+
+.PHONY: views signoff
+
+top_views := $(top)/views/dmap_top.lef $(foreach corner,ss ff,$(top)/views/dmap_top_$(corner).lib)
+handoff   := $(top)/handoff
+
+$(top)/views.hash: $(top)/6_final.odb FORCE
+	$(call refresh,$(call openroad_run,dmap_top),$(top)/6_final.odb flow/lib/views.tcl $(call setup_files,dmap_top) $(call sdc_files,dmap_top) $(tile_views))
+
+$(top)/views/dmap_top.lef: $(top)/views.hash
+	$(call run,dmap_top,views_lef,$(call openroad,dmap_top) flow/lib/views.tcl,VIEW=lef VIEW_SOURCE=$(top)/6_final.odb)
+
+$(top)/views/dmap_top_%.lib: $(top)/views.hash
+	$(call run,dmap_top,views_$*,$(call openroad,dmap_top) flow/lib/views.tcl,VIEW=$* VIEW_SOURCE=$(top)/6_final.odb)
+
+# GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints and pin order
+views: $(top_views) $(top)/6_final.gds
+	@rm -rf $(handoff) && mkdir -p $(handoff)
+	cp $(top)/6_final.gds $(handoff)/dmap_top.gds
+	cp $(top)/views/dmap_top.lef $(top)/views/dmap_top_ss.lib $(top)/views/dmap_top_ff.lib $(handoff)/
+	cp $(top)/6_final.v $(handoff)/dmap_top.v
+	cp $(top)/6_final.spef $(handoff)/dmap_top.spef
+	cp constraints/dmap_top.func.sdc constraints/dmap_top.shift.sdc flow/dmap_top/pin_order.csv $(handoff)/
+	@ls -l $(handoff)
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# Rebuilds both levels as far as their inputs changed, runs the signoff
+# command on each and then the project's own checks.
+signoff:
+	@scripts/signoff.sh

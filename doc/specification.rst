@@ -316,6 +316,31 @@ asynchronous flops of the reset synchronizers are bypassed. The chains are
 stitched in layout, so the RTL declares the scan ports and drives
 ``scan_out`` low.
 
+The ring chain alternates rising-edge and falling-edge flops, so each hop
+joins opposite edges and keeps half a period of hold margin against the
+150 ps uncertainty of ``ring_clk``. The ring has 572 rising-edge and 320
+falling-edge scan flops, so the 251 hops left between two rising-edge flops
+each take a falling-edge lockup flop (DFFLQNx1) clocked from the launching
+flop's clock net. A falling-edge element holds the bit of the rising-edge
+element before it, so the ring chain shifts one bit per rising-edge flop
+and every element inverts.
+
+6.6 Clock trees
+---------------
+
+The tree builder puts the tiles and the clock gates on one tree and the
+free registers on another, and balances the gated branches only coarsely.
+After the tree is built, each leaf net of ``clk`` and ``ring_clk`` that
+arrives more than 12 ps before the arrival that 99% of the registers reach
+at SS is given a buffer ahead of its loads, one stage per round, so that
+port registers stay within the 30 ps port-skew limit across the band. A
+tile's clock pin is balanced as a leaf that arrives at the pin plus the
+tile's mean insertion delay from its timing view, so the tile's flops are
+clocked with the top's registers. The SRAM clock pins are taken off the
+tree before it is built, and each SRAM is then driven by its own buffer
+from a tap that arrives at least 60 ps ahead of the SRAM's launching
+registers at FF, which covers the SRAM inputs' hold (DR-07).
+
 7. Floorplan and power
 ======================
 

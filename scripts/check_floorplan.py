@@ -523,6 +523,29 @@ def check_scan(context, failures):
     check_scan_block(context["tile_block"], "dmap_tile", synchronizer_scopes(context["tile_netlist"]), failures)
 
 
+# After layout the utilization is a figure of each level, with fill, decap
+# and taps left out, because the 58% target holds only at the floorplan.
+def core_utilization(block):
+    core = block.getCoreArea()
+    free_area = core.dx() * core.dy()
+    cell_area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        box = inst.getBBox()
+        if master.isBlock():
+            free_area -= box.getDX() * box.getDY()
+            continue
+        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL", "CORE_WELLTAP") or master.getName().startswith(("DECAP", "FILLER", "TAPCELL")):
+            continue
+        cell_area += master.getWidth() * master.getHeight()
+    return 100.0 * cell_area / free_area
+
+
+def check_final_utilization(context, failures):
+    for level in ("tile", "top"):
+        context["figures"][f"{level}_final_utilization_pct"] = core_utilization(context[f"{level}_block"])
+
+
 # ============================================================================
 # Run
 # ============================================================================
@@ -559,9 +582,13 @@ def load(paths):
     return context
 
 
-def run_checks(context):
+def run_checks(context, final=False):
     failures = Failures()
-    for check, function in CHECKS:
+    checks = CHECKS
+    if final:
+        checks = [(name, function) for name, function in CHECKS if name != "tile_utilization"]
+        checks.append(("final_utilization", check_final_utilization))
+    for check, function in checks:
         try:
             function(context, failures)
         except Exception as error:  # a check that cannot run fails
@@ -701,6 +728,7 @@ def main():
     for key, value in DEFAULTS.items():
         parser.add_argument("--" + key.replace("_", "-"), default=value)
     parser.add_argument("--self-test", action="store_true", help="run the bad-input cases, each of which must fail")
+    parser.add_argument("--final", action="store_true", help="routed databases: utilization as a figure of each level")
     args = parser.parse_args(sys.argv[1:])
     paths = {key: getattr(args, key) for key in DEFAULTS}
 
@@ -712,7 +740,7 @@ def main():
         print(f"check_floorplan: FAIL inputs: {error}")
         return 1
 
-    failures = run_checks(context)
+    failures = run_checks(context, args.final)
     for check, message in failures.lines:
         print(f"check_floorplan: FAIL {check}: {message}")
     for name, value in sorted(context["figures"].items()):
@@ -720,7 +748,7 @@ def main():
     if failures.lines:
         print(f"check_floorplan: {len(failures.lines)} failures")
         return 1
-    print(f"check_floorplan: PASS, {len(CHECKS)} checks")
+    print(f"check_floorplan: PASS, {len(CHECKS)} checks{' (final)' if args.final else ''}")
     return 0
 
 

@@ -6,28 +6,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-4}
 jobs=${SIGNOFF_JOBS:-8}
-passed=0
-failed=0
-failures=()
-
-# Runs one step, with its log under build/ci
-step() {
-  local name=$1
-  shift
-  mkdir -p build/ci
-  local start=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    printf '  pass  %-24s %5d s\n' "$name" $((SECONDS - start))
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    printf '  FAIL  %-24s %5d s  (build/ci/%s.log)\n' "$name" $((SECONDS - start)) "$name"
-    tail -n 25 "build/ci/$name.log" | sed 's/^/        /'
-  fi
-}
+logs=build/ci
+source scripts/step.sh
 
 # ============================================================================
 # Model and vectors
@@ -37,18 +18,18 @@ step model_selftest    python3 model/test_model.py
 step model_vectors     python3 model/gen_vectors.py --check
 
 # ============================================================================
-# Function: design, bench and mutants at both levels
+# Function: design, bench, mutants and coverage at both levels
 # ============================================================================
 
-step top_function      signoff run signoff/dmap_top.toml  --only lock,design,bench,mutants --out build/signoff/ci_top -j "$jobs"
-step tile_function     signoff run signoff/dmap_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile -j "$jobs"
+step top_function      signoff run signoff/dmap_top.toml  --only lock,design,bench,mutants,coverage --out build/signoff/ci_top -j "$jobs"
+step tile_function     signoff run signoff/dmap_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile -j "$jobs"
 
 # ============================================================================
 # Flow through placement of the tile, and the top's floorplan
 # ============================================================================
 
-step tile_flow         make ci-flow THREADS="$threads"
-step top_floorplan     make floorplan-top THREADS="$threads"
+step tile_flow         make ci-flow
+step top_floorplan     make floorplan-top
 step tile_early        signoff run signoff/dmap_tile.toml --early build/dmap_tile/3_place.odb --out build/signoff/ci_tile_early -j "$jobs"
 step top_early         signoff run signoff/dmap_top.toml  --early build/dmap_top/2_floorplan.odb --out build/signoff/ci_top_early -j "$jobs"
 step floorplan_targets openroad -python -exit scripts/check_floorplan.py --top-db build/dmap_top/2_floorplan.odb --tile-db build/dmap_tile/2_floorplan.odb
@@ -58,16 +39,8 @@ step floorplan_cases   openroad -python -exit scripts/check_floorplan.py --self-
 # Four-state reset check, and its bad-input case
 # ============================================================================
 
-reset_x_bad_case() {
-  rm -rf build/reset_x/bad
-  mkdir -p build/reset_x
-  cp -r rtl build/reset_x/bad
-  patch -s -d build/reset_x/bad -p2 < tests/cases/reset_x/label_valid_no_reset.patch
-  ! scripts/reset_x.sh build/reset_x/bad
-}
-
 step reset_x           scripts/reset_x.sh
-step reset_x_case      reset_x_bad_case
+step reset_x_case      tests/cases/reset_x/run_case.sh
 
 # ============================================================================
 # Vt mix of the placed tile, and its bad-input case
@@ -85,9 +58,4 @@ step vt_mix_case       vt_mix_bad_case
 # Tally
 # ============================================================================
 
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+tally

@@ -50,3 +50,6 @@ set scan_ring_clock    ring_clk
 set scan_ring_chain    8
 set slice_width        14.6
 set sram_halo          2.0
+
+# Falling-edge flop put between two rising-edge flops of the ring chain
+set scan_lockup_cell   DFFLQNx1_ASAP7_75t_R

@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
+source flow/$block/clock.tcl
 load_corners $build/5_route.odb 1
 
 # ============================================================================
@@ -51,7 +52,16 @@ foreach vt $vt_list {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_$vt_lef_tag($vt)_220121a.gds
 }
 
-exec klayout -zz \
+# Hardened blocks come in as their own GDS. A macro that has no layout, such
+# as the SRAM, stays an empty cell, and only the masters named in the block's
+# setup may do so.
+set allow_empty ""
+if {[info exists macro_gds]} {
+  lappend cell_gds {*}$macro_gds
+  set allow_empty $gds_allow_empty
+}
+
+exec env GDS_ALLOW_EMPTY=$allow_empty klayout -zz \
   -rd design_name=$design \
   -rd in_def=$build/6_final.def \
   -rd in_files=$cell_gds \

@@ -128,6 +128,10 @@ proc stitch_chain {chain elements} {
     if {[$master isBlock]} {
       move_pin [$element findITerm "scan_in\[$chain\]"] $net
       set net [pin_net $element "scan_out\[$chain\]"]
+    } elseif {[$element findITerm SI] eq "NULL"} {
+      # A lockup flop has no scan input
+      move_pin [$element findITerm D] $net
+      set net [pin_net $element QN]
     } else {
       move_pin [$element findITerm SI] $net
       set net [pin_net $element QN]
@@ -145,11 +149,14 @@ proc stitch_chain {chain elements} {
 # Stitches the block's chains by location. Core chains run west to east:
 # in each column the scan flops are cut into one band per chain by height,
 # and the chain passes its band and then the column's block instance. The
-# ring chain takes its falling-edge flops ahead of the other rising-edge ones,
-# so that the hop at the edge change moves data by a whole cycle. One
-# rising-edge flop heads it, because scan_in[8] arrives at half the period,
-# too late for a falling edge; that flop and the first falling-edge flop then
-# take the same bit.
+# ring chain alternates rising-edge and falling-edge flops, each list taken
+# west to east, so that every hop moves data by half a cycle and none needs
+# hold buffers against the ring clock's uncertainty. A rising-edge flop heads
+# it, because scan_in[8] arrives at half the period, too late for a falling
+# edge, and one ends it, because scan_out[8] is due at half the period. Each
+# falling-edge flop then holds the bit of the rising-edge flop before it, so
+# the chain shifts one bit for each such pair. Where one edge has more flops,
+# the surplus is stitched on at the end with same-edge hops.
 proc stitch_scan_chains {} {
   set core {}
   set ring {}
@@ -197,9 +204,56 @@ proc stitch_scan_chains {} {
         lappend rising $inst
       }
     }
-    stitch_chain $::scan_ring_chain [concat [lrange $rising 0 0] $falling [lrange $rising 1 end]]
+    set order {}
+    set pairs [expr {min([llength $rising], [llength $falling])}]
+    for {set index 0} {$index < $pairs} {incr index} {
+      lappend order [lindex $rising $index] [lindex $falling $index]
+    }
+    set surplus_rising  [lrange $rising $pairs end]
+    set surplus_falling [lrange $falling $pairs end]
+    if {[llength $surplus_rising]} {
+      set order [concat $order $surplus_rising]
+    } elseif {[llength $order]} {
+      # The chain must end on a rising edge, so the last rising-edge flop
+      # moves behind the surplus of falling-edge ones
+      set last [lindex $order end-1]
+      set order [concat [lreplace $order end-1 end-1] $surplus_falling [list $last]]
+    }
+    stitch_chain $::scan_ring_chain [with_lockups $order]
+    puts "scan: ring chain of [llength $rising] rising-edge and [llength $falling] falling-edge flops, [expr {abs([llength $rising] - [llength $falling])}] surplus"
   }
   puts "scan: [llength $core] core flops in $::scan_chains chains, [llength $ring] ring flops in one chain"
+}
+
+# Puts a falling-edge lockup flop into each hop between two rising-edge
+# flops of a chain. The lockup is clocked from the launching flop's clock
+# net and placed on it, so each hop keeps half a cycle of hold margin. The
+# lockup has no scan input, and with scan_en at 0 it drives nothing but the
+# next flop's scan input.
+proc with_lockups {order} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_lockup_cell]
+  if {$master eq "NULL"} {
+    error "scan: no lockup cell $::scan_lockup_cell"
+  }
+  set result {}
+  set previous ""
+  set count 0
+  foreach inst $order {
+    set rising [expr {![string match SDFL* [[$inst getMaster] getName]]}]
+    if {$previous ne "" && $rising && ![string match SDFL* [[$previous getMaster] getName]]} {
+      incr count
+      set lockup [odb::dbInst_create $block $master scan_lockup_$count]
+      [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      $lockup setLocation [[$previous getBBox] xMin] [[$previous getBBox] yMin]
+      $lockup setPlacementStatus PLACED
+      lappend result $lockup
+    }
+    lappend result $inst
+    set previous $inst
+  }
+  puts "scan: $count lockup flops on the ring chain"
+  return $result
 }
 
 proc macro_instances_of {master_name} {

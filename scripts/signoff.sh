@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : both levels to GDS, sign-off and project checks
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-4}
+logs=build/signoff_checks
+source scripts/step.sh
+
+# ============================================================================
+# Tile
+# ============================================================================
+
+step tile_build        make final-tile
+step tile_signoff      signoff run signoff/dmap_tile.toml -j "$jobs" --out build/signoff/dmap_tile
+
+# ============================================================================
+# Top
+# ============================================================================
+
+step top_build         make final-top
+step top_views         make views
+step top_signoff       signoff run signoff/dmap_top.toml -j "$jobs" --out build/signoff/dmap_top
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+clock_report() {
+  local block=$1
+  for corner in ss ff; do
+    BLOCK=$block BUILD=build/$block CORNER=$corner openroad -exit -no_init scripts/clock_report.tcl || return 1
+  done
+}
+
+
+step clock_tile        clock_report dmap_tile
+step clock_top         clock_report dmap_top
+step flat_timing       scripts/flat_timing.sh
+step flat_timing_case  tests/cases/flat_timing/run_case.sh tight_clock tile
+step reset_x           scripts/reset_x.sh
+step reset_x_case      tests/cases/reset_x/run_case.sh
+step vt_mix            openroad -python -exit scripts/vt_mix.py build/dmap_tile/6_final.odb build/dmap_top/6_final.odb
+step layout_targets    openroad -python -exit scripts/check_floorplan.py --final --top-db build/dmap_top/6_final.odb --tile-db build/dmap_tile/6_final.odb
+step label_latency     python3 scripts/label_latency.py
+step label_latency_case tests/cases/label_latency/run_case.sh extra_stages final
+step scan_shift_tile   python3 scripts/scan_shift.py --level tile
+step scan_shift_case   python3 scripts/scan_shift.py --level tile --self-test
+step scan_shift_top    python3 scripts/scan_shift.py --level top
+
+# ============================================================================
+# Tally
+# ============================================================================
+
+echo
+grep -h '^SIGNOFF' $logs/tile_signoff.log $logs/top_signoff.log 2>/dev/null | sed 's/^/  /'
+tally
