@@ -330,13 +330,15 @@ and every element inverts.
 
 The tree builder puts the tiles and the clock gates on one tree and the
 free registers on another, and balances the gated branches only coarsely.
-After the tree is built, each leaf net of ``clk`` and ``ring_clk`` that
-arrives more than 12 ps before the arrival that 99% of the registers reach
-at SS is given a buffer ahead of its loads, one stage per round, so that
-port registers stay within the 30 ps port-skew limit across the band. A
-tile's clock pin is balanced as a leaf that arrives at the pin plus the
-tile's mean insertion delay from its timing view, so the tile's flops are
-clocked with the top's registers. The SRAM clock pins are taken off the
+After the tree is built, the loads of each leaf net are grouped by their
+active edge, and each group of ``clk`` and ``ring_clk`` that arrives more
+than 10 ps before the latest group at SS is given a buffer ahead of its
+loads, one stage per round, so that port registers stay within the 30 ps
+port-skew limit across the band. The edges are kept apart because a falling
+edge leaves the tree up to 40 ps after the rising one. A tile's clock pin is
+balanced as a group that arrives at the pin plus the tile's mean insertion
+delay from its timing view, so the tile's flops are clocked with the top's
+registers. The SRAM clock pins are taken off the
 tree before it is built, and each SRAM is then driven by its own buffer
 from a tap that arrives at least 60 ps ahead of the SRAM's launching
 registers at FF, which covers the SRAM inputs' hold (DR-07).
@@ -458,3 +460,35 @@ for power. The tile is tested where it stands, through the top.
 The machine's ``signoff`` command is the sign-off. Its configurations are
 ``signoff/dmap_tile.toml`` and ``signoff/dmap_top.toml``, each including its
 level's locked limits.
+
+9.1 Project checks
+------------------
+
+The checks in the table below cover what the ``signoff`` command does not
+measure. ``make signoff`` rebuilds both levels, runs the command on each and
+then runs these scripts, each of which is also run once on a bad input.
+
+======================== =========================== ===========================================
+Check                    Script                      Fails when
+======================== =========================== ===========================================
+Scan shift               ``scripts/scan_shift.py``   a chain is open, forked or mixes clocks, or
+                                                     its output differs from the traced delay
+Flat timing              ``scripts/flat_timing.sh``  setup or hold is negative at SS or FF with
+                                                     both final netlists and SPEFs, or a net is
+                                                     not annotated
+Four-state reset         ``scripts/reset_x.sh``      a control output is unknown after reset
+Vt mix                   ``scripts/vt_mix.py``       SLVT is over 32% or RVT under 30% of cells
+Layout targets           ``scripts/check_floorplan.py`` outline, pins, layers, keep-outs, chains
+Label latency            ``scripts/label_latency.py`` a symbol-to-label path has more than 8
+                                                     registers or a port is not registered
+Clock report             ``scripts/clock_report.tcl`` (report only) insertion and port skew
+======================== =========================== ===========================================
+
+9.2 RTL freeze
+--------------
+
+The RTL (``rtl/`` and the SRAM model in ``sim/``) is frozen at the content
+of commit 3aac3e5, which no later commit has changed. Coverage of lines and
+branches runs in CI at both levels from the freeze on. A change to the
+frozen RTL needs a reason from a report, a review or a failing test, and a
+change asked for after sign-off is made as an ECO on the frozen database.

@@ -242,15 +242,17 @@ proc report_sram_clocks {} {
 
 # The tree builder balances the gated branches of clk only coarsely, and
 # their registers arrive up to 117 ps apart at SS, while port registers must
-# lie within 30 ps of the mean. Each leaf net that arrives early gets a
-# buffer ahead of its loads, one stage a round, until every leaf lies within
-# the tolerance of the latest. A tile's clock pin counts as a leaf that
-# arrives at the pin plus the tile's mean insertion.
+# lie within 30 ps of the mean. Each group of loads on one leaf net and one
+# active edge that arrives early gets a buffer ahead of it, one stage a
+# round, until every group lies within the tolerance of the latest group of
+# the first round. The edges are kept apart because a falling edge leaves
+# the tree up to 40 ps after the rising one. A tile's clock pin counts as a
+# group that arrives at the pin plus the tile's mean insertion.
 set balance_clocks    {clk ring_clk}
 set balance_corner    slow
-set balance_buffer    BUFx4_ASAP7_75t_R
-set balance_tolerance 12
-set balance_rounds    8
+set balance_buffer    BUFx8_ASAP7_75t_L
+set balance_tolerance 10
+set balance_rounds    10
 
 proc tile_insertion_mean {corner} {
   set tag [dict get {slow ss fast ff} $corner]
@@ -263,74 +265,57 @@ proc tile_insertion_mean {corner} {
   error "no tile view at $corner"
 }
 
-# {net {arrival pins}}: the mean arrival of each leaf net's loads in ps
+# {{net edge} {arrival pins}}: the mean arrival of each group in ps
 proc leaf_arrivals {clock} {
   set insertion [tile_insertion_mean $::balance_corner]
   set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
   set times {}
   dict for {pin corners} $registers {
     if {![dict exists $corners $::balance_corner]} continue
-    set net [get_full_name [$pin net]]
-    dict lappend times $net [expr {[dict get $corners $::balance_corner] * 1e12}] $pin
+    set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
+    set group [list [get_full_name [$pin net]] $edge]
+    dict lappend times $group [expr {[dict get $corners $::balance_corner] * 1e12}] $pin
   }
   foreach inst [macro_instances] {
     if {$clock ne "clk" || [[$inst getMaster] getName] ne "dmap_tile"} continue
     set pin [get_pins [$inst getName]/clk]
     set arrival [clock_arrival $pin $clock $::balance_corner]
-    dict lappend times [get_full_name [$pin net]] [expr {$arrival + $insertion}] $pin
+    dict lappend times [list [get_full_name [$pin net]] tile] [expr {$arrival + $insertion}] $pin
   }
   set leaves {}
-  dict for {net values} $times {
+  dict for {group values} $times {
     set total 0.0
     set pins {}
     foreach {time pin} $values {
       set total [expr {$total + $time}]
       lappend pins $pin
     }
-    dict set leaves $net [list [expr {$total / [llength $pins]}] $pins]
+    dict set leaves $group [list [expr {$total / [llength $pins]}] $pins]
   }
   return $leaves
-}
-
-# The target is the arrival that 99% of the loads reach by, so that a few
-# late leaves do not set it. It is fixed after the first measurement.
-proc balance_target {leaves} {
-  set rows {}
-  set total 0
-  dict for {net leaf} $leaves {
-    lassign $leaf arrival pins
-    lappend rows [list $arrival [llength $pins]]
-    incr total [llength $pins]
-  }
-  set count 0
-  foreach row [lsort -real -index 0 $rows] {
-    incr count [lindex $row 1]
-    if {$count >= 0.99 * $total} { return [lindex $row 0] }
-  }
-  return [lindex [lsort -real -index 0 $rows] end 0]
 }
 
 proc balance_clock_leaves {clock} {
   estimate_parasitics -placement
   set leaves [leaf_arrivals $clock]
-  set target [balance_target $leaves]
+  set target -1e12
+  dict for {group leaf} $leaves {
+    set target [expr {max($target, [lindex $leaf 0])}]
+  }
   for {set round 1} {$round <= $::balance_rounds} {incr round} {
     set early {}
     set earliest 1e12
     set latest -1e12
-    dict for {net leaf} $leaves {
+    dict for {group leaf} $leaves {
       lassign $leaf arrival pins
       set earliest [expr {min($earliest, $arrival)}]
-      if {$arrival > $latest} {
-        set latest $arrival
-        set last $net
-      }
-      if {$arrival < $target - $::balance_tolerance} { lappend early $net $pins }
+      set latest [expr {max($latest, $arrival)}]
+      if {$arrival < $target - $::balance_tolerance} { lappend early $pins }
     }
-    puts [format "$clock leaf balance, round %d: %d leaves %.1f to %.1f ps (%s), target %.1f, %d early" \
-      $round [dict size $leaves] $earliest $latest $last $target [expr {[llength $early] / 2}]]
+    puts [format "$clock leaf balance, round %d: %d groups %.1f to %.1f ps, target %.1f, %d early" \
+      $round [dict size $leaves] $earliest $latest $target [llength $early]]
     if {![llength $early]} break
-    foreach {net pins} $early {
+    foreach pins $early {
       incr ::balance_buffers
       insert_buffer -buffer_cell $::balance_buffer -load_pins $pins \
         -buffer_name clock_balance_$::balance_buffers -net_name clock_balance_$::balance_buffers
