@@ -61,12 +61,12 @@ The findings are listed in the table below.
      - medium
      - A buffered 50 ps SRAM clock advance is 25 ps at FF, and up to 1,168 SRAM inputs miss hold.
      - The advance is sized at FF (at least 60 ps).
-     - run R06: advance 58.2 to 107.4 ps at FF, worst SRAM input hold +40.8 ps, no hold buffer on an SRAM input (one SRAM 1.8 ps short of 60 ps)
+     - run R07: advance 60.4 to 118.5 ps at FF, no hold buffer on an SRAM input, worst SRAM input hold +30.2 ps with placement parasitics (run R06 had one SRAM 1.8 ps short of 60 ps); not yet measured on a routed top
    * - DR-08
      - medium
      - 150 ps ring hold uncertainty needs about 4,000 hold buffers.
      - Ring stages alternate clock edges, and shadows load from a stage of the other edge.
-     - run R06: not met yet, 10,723 ring-domain hold buffers, caused by the same-edge hops of the ring scan chain (open)
+     - run R07: met at the clock tree, no hold buffer on a path inside the ring (R06 had 10,723 from the ring scan chain's same-edge hops, now alternated with 251 lockup flops); 659 on the ring's port paths; FF hold on ``ring_clk`` not yet measured on a routed top
    * - DR-09
      - medium
      - 0.11 um2 a cell leaves too little for scan flops, so the tile runs near 67%.
@@ -118,11 +118,13 @@ The findings are listed in the table below.
 
 DR-07, DR-08 and DR-10 are covered by layout runs that record the hold
 buffers by cause and the slice utilization. Run R06 built the top's first
-clock trees. The SRAM advance works, and the slices stay open. DR-08 is not
-met yet: the ring's functional paths join opposite edges as planned, but the
-ring scan chain puts same-edge flops next to each other, so each of its 890
-hops needs about 150 ps of added hold delay. The chain order (alternating
-edges, or lockup latches) is the open fix.
+clock trees. The SRAM advance works, and the slices stay open. In R06 the
+ring scan chain put same-edge flops next to each other, so each of its 890
+hops needed about 150 ps of added hold delay. Run R07 alternates the edges
+along the chain and puts a falling-edge lockup flop into each of the 251
+hops left between rising-edge flops, and no hold buffer then serves a path
+inside the ring. These figures come from the clock-tree stage with
+placement parasitics, and the routed top must confirm them.
 
 DR-16 and DR-17 cannot be shown by a zero-delay simulation. They are covered
 by the timing of the ``rst_n`` input budget: the constraints enable the

@@ -10,19 +10,20 @@ gives the stage each run reached and its figures at SS in ``func``; hold
 before the clock tree is with ideal clocks and is not judged. DRC is not run
 before detailed routing, so its column is empty until then.
 
-===== ============ ========== ============ ========== ============== ========== ====== ============ ===================
-Run   Level        Commit     Stage        WNS (ps)   TNS (ps)       Hold (ps)  Overf. Area (um2)   Record
-===== ============ ========== ============ ========== ============== ========== ====== ============ ===================
-R01   dmap_tile    (working)  synthesis                                                714.7        r01_tile_synthesis
-R02a  dmap_top     (working)  placement    -370.5     -765,129       -124.8            21,447       r02_flow_constraints
-R02b  dmap_top     (working)  placement    +111.7     0              -126.2            21,305       r02_flow_constraints
-R03a  dmap_tile    (working)  placement    +150.3     0              +12.7             814          r03_scan_stitching
-R03b  dmap_tile    39dad83    placement    +126.6     0              -9.9              795          r03_scan_stitching
-R04   dmap_top     39dad83    global route +131.9     0              -137.5     0      21,168       r04_top_placement
-R05   dmap_tile    ef582a3    sign-off     +92.8      0              +13.4      0      841.7        r05_tile_backend
-R06   dmap_top     (working)  clock tree   +11.9      0              +3.8       0      22,708       r06_top_clock_tree
-===== ============ ========== ============ ========== ============== ========== ====== ============ ===================
+===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
+Run   Level        Commit     Stage        WNS (ps)   TNS (ps)       Hold (ps)  Overf. DRC    Area (um2)   Record
+===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
+R01   dmap_tile    (working)  synthesis                                                       714.7        r01_tile_synthesis
+R02a  dmap_top     (working)  placement    -370.5     -765,129       -124.8                   21,447       r02_flow_constraints
+R02b  dmap_top     (working)  placement    +111.7     0              -126.2                   21,305       r02_flow_constraints
+R03a  dmap_tile    (working)  placement    +150.3     0              +12.7                    814          r03_scan_stitching
+R03b  dmap_tile    39dad83    placement    +126.6     0              -9.9                     795          r03_scan_stitching
+R04   dmap_top     39dad83    global route +131.9     0              -137.5     0             21,168       r04_top_placement
+R05   dmap_tile    ef582a3    sign-off     +92.8      0              +13.4      0      0      841.7        r05_tile_backend
+R06   dmap_top     (working)  clock tree   +11.9      0              +3.8       0             22,708       r06_top_clock_tree
+R07   dmap_top     5c66ca2    clock tree   -2.5       -2.5           +4.8                     22,849       r07_top_clock_balance
+===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit
-that holds their change. Area is the design area of standard cells, and
-the top's excludes the tiles and SRAMs.
+that holds their change. Area is the design area that OpenROAD reports,
+which for the top includes the eight tiles and 16 SRAMs (17,103 um2).

@@ -8,37 +8,40 @@ symbol into 512-bit beats for the FEC through 16 SRAMs. It is built as eight
 instances of one hardened tile (`dmap_tile`, two lanes each) under the top
 level `dmap_top`, with a register ring on its own clock.
 
-![Placed top level](runs/r04_top_placed.png)
+![Top level after its clock tree](runs/r07_top_cts.png)
 
-The placed top (run R04): tiles in blue on the band, SRAM pairs in orange,
-standard cells in grey, the 1,031 south pins in red. The routed tile is in
-`runs/r05_tile_routed.png`.
+The top after its clock tree (run R07): tiles in blue above the band, SRAM
+pairs in orange, standard cells in grey, the 1,031 south pins in red. The
+routed tile is in `runs/r05_tile_routed.png`.
 
 ## Status
 
 The design is **not signed off**. The tile has been taken to GDS and its
-whole `signoff run` gives `SIGNOFF PASS` before the Vt recovery ECO (run
-R05); the top has been placed, routed
-globally, and given its first clock trees (run R06), but it is not routed,
-and its hold repair does not converge yet because the ring scan chain's
-same-edge hops need over 10,000 hold buffers. The Vt recovery ECO, flat
-timing across both levels, the scan shift simulation and the hand-off views
-of the top have not been made. The table compares the specification's
-targets with what has been measured so far.
+whole `signoff run` gives `SIGNOFF PASS` before the Vt recovery ECO (run R05,
+reproduced on commit 5c66ca2 with the same figures). The top has its clock
+trees with port registers inside the skew limit and hold repaired (run R07),
+but its detailed routing did not converge in this pass (run R08), so the top
+has no GDS, hand-off views or `signoff run` yet. The Vt recovery ECO has not
+been made. The RTL is frozen (specification, section 9.2). The table compares
+the specification's targets with what has been measured so far.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols a cycle | 16.00 | bench `workload`, `signoff --only bench` |
-| Label latency | at most 8 cycles | 6 cycles | bench, every run checks it |
+| Label latency | at most 8 cycles | 6 registers on every path, synthesized netlists | `scripts/label_latency.py`, bench |
 | LLRs | bit-exact with the model | bit-exact, 2,048 model vectors | bench `vectors`, `scales` |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, both levels |
 | Tile setup at SS, func | WNS >= 0 at 941 ps | +92.8 ps, routed and extracted | R05 |
-| Tile hold at FF | met | +13.4 ps | R05 |
+| Tile hold at FF | met | +13.4 ps (+13.4 ps flat) | R05, `scripts/flat_timing.sh --level tile` |
 | Tile static IR drop | 1.0% | 0.25% | R05 |
 | Tile DRC, LVS, routing | clean | clean, 0 router violations | R05 |
-| Top setup at SS, func | WNS >= 0 at 941 ps | +151.5 ps placed, +131.9 ps at global route | R04, commit 39dad83 |
-| Top hold at FF | met | not met, hold repair stops at 6,068 buffers | R06 |
-| Top port-register skew | 30 ps against the mean | 56.8 ps at SS | R06 |
-| Tile utilization | 58% at start | 58.6% at floorplan, 63.8% routed | R03b, R05 |
+| Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | `scripts/scan_shift.py --level tile` |
+| Top setup at SS, func | WNS >= 0 at 941 ps | -2.5 ps after the clock tree, repaired at global route | R07, R08 |
+| Top hold at FF | met | +9.4 ps after the clock tree, placement parasitics | R07 |
+| Top port-register skew | 30 ps against the mean | clk -13.6 / +14.2 ps, ring_clk -22.4 / -13.9 ps (SS / FF) | R07 |
+| Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths | R07 |
+| SRAM clock advance at FF (DR-07) | at least 60 ps | 60.4 to 118.5 ps | R07 |
+| Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
 | Top outline | 3:1, long side south | 464.8 x 154.9 um (3.00) | R04 |
 | Channels between tiles | at most 10 um | 9.98 um | R04 |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
@@ -65,9 +68,9 @@ targets with what has been measured so far.
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), yosys with
-`read_slang`, OpenROAD, Verilator and Python 3, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. Only `SIGNOFF PASS` from
-`signoff run` counts as signed off.
+`read_slang`, OpenROAD and its `sta`, KLayout, Icarus Verilog, Verilator and
+Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Commands
 
@@ -75,11 +78,31 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model self-test, `signoff run --only lock,design,bench,mutants`
-at both levels, the tile through placement and the top through its
-floorplan, `signoff run --early` on both, and the floorplan and scan target
-check with its bad-input cases, the four-state reset check
-(`scripts/reset_x.sh`) and the Vt mix check, each with a bad input that
-must fail. Other targets: `make place-tile`, `make final-tile`,
-`make signoff-tile`, `make views-tile`, `make place-top`, `make groute-top`. `build/` may be a
-link to a cache folder; every result is rebuilt from committed files.
+It runs the model self-test, `signoff run --only
+lock,design,bench,mutants,coverage` at both levels, the tile through
+placement and the top through its floorplan, `signoff run --early` on both,
+and the floorplan and scan target check with its bad-input cases, the
+four-state reset check (`scripts/reset_x.sh`) and the Vt mix check, each
+with a bad input that must fail.
+
+    make signoff
+
+rebuilds both levels to GDS as far as their inputs changed, runs `signoff
+run` on the tile and then on the top, and then the project's own checks
+(specification, section 9.1): scan shift simulation of every chain, flat
+timing of both final netlists and SPEFs at SS and FF, the four-state reset
+check, Vt mix, layout targets, label latency and the clock report, each with
+its bad-input case. It takes hours and runs outside CI; its logs are in
+`build/signoff_checks/`.
+
+    make views
+
+writes the hand-off set of the top to `build/dmap_top/handoff/`: GDS, LEF,
+Liberty at SS and FF (one corner a session, from constraints without a
+driving cell), netlist, SPEF, both SDC files and the pin-order file.
+
+Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
+`make views-tile`, `make place-top`, `make groute-top`, `make cts-top`,
+`make route-top`, `make final-top`. Each block runs at a fixed thread count
+(tile 4, top 8), so a rebuild repeats exactly. `build/` may be a link to a
+cache folder; every result is rebuilt from committed files.
