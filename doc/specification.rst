@@ -338,10 +338,10 @@ port-skew limit across the band. The edges are kept apart because a falling
 edge leaves the tree up to 40 ps after the rising one. A tile's clock pin is
 balanced as a group that arrives at the pin plus the tile's mean insertion
 delay from its timing view, so the tile's flops are clocked with the top's
-registers. The SRAM clock pins are taken off the
-tree before it is built, and each SRAM is then driven by its own buffer
-from a tap that arrives at least 60 ps ahead of the SRAM's launching
-registers at FF, which covers the SRAM inputs' hold (DR-07).
+registers. The SRAM clock pins are taken off the tree before it is built,
+and each SRAM is then driven by its own buffer from a tap that arrives at
+least 60 ps ahead of the SRAM's launching registers at FF, which covers the
+SRAM inputs' hold (DR-07).
 
 7. Floorplan and power
 ======================
@@ -350,7 +350,7 @@ registers at FF, which covers the SRAM inputs' hold (DR-07).
 -------
 
 The top is a 3:1 rectangle with the long side south, 464.8 x 154.9 um. The
-eight tiles stand in one row directly on a 39 um band, each above its own
+eight tiles stand in one row directly on a 55 um band, each above its own
 eighth of the south edge, with plain channels of 9.98 um between them (the
 tile pitch is a whole number of M5 tracks). The band holds the top logic and
 the SRAM pairs. In each column SRAM A is mirrored (MY) with its
@@ -411,7 +411,7 @@ are standard cells without fill, taps or decap.
 Level             Cells (plan) Cells (synthesis)     Outline
 ================= ============ ===================== ======================
 ``dmap_tile``     24,000       5,673                 48.1 x 29.43 um
-``dmap_top`` own  12,000       19,822                band of 464.8 x 39 um
+``dmap_top`` own  12,000       19,822                band of 464.8 x 55 um
 SRAMs             16           16                    16.72 x 21.6 um each
 Total             204,000      65,206                464.8 x 154.9 um
 ================= ============ ===================== ======================
@@ -420,10 +420,13 @@ The tile's core is 46.98 um wide (the column pitch less the channel and the
 tile's own margins) and 105 rows of 0.27 um tall, which holds 771.5 um2 at
 58%. The top's width is set by the eight SRAM pairs and their columns, each
 48.04 um wide with its slice, at a pitch of 58.1 um, and its height by the
-3:1 outline. The tile row stands directly on the 39 um band, so the strip
-north of the tiles, about 84 um tall, holds only the power grid. A narrower
-top would need the SRAM pairs stacked in each column, which is a change of
-the architecture.
+3:1 outline. The band was first 39 um tall, but the top's own logic with
+its clock and hold buffers then filled the rows beside the SRAMs to over
+95% in places and spilled north through the channels, and detailed routing
+did not converge (run R08). The band is now 55 um, which the empty strip
+north of the tiles gives at no cost, so that strip is about 68 um tall and
+holds only the power grid. A narrower top would need the SRAM pairs stacked
+in each column, which is a change of the architecture.
 
 8.2 Boundary timing
 -------------------
@@ -433,8 +436,8 @@ mean clock arrival at the port registers. Port registers must lie within
 30 ps of that mean, so the top clock tree is balanced over the whole width.
 
 The tile's budget at its boundary is derived from the top floorplan. A port
-register in the band is about 45 um from the tile's south pins, which costs
-about 60 ps of wire and one buffer at SS. The tile's inputs go straight into
+register in the band is about 60 um from the tile's south pins, which costs
+about 80 ps of wire and one buffer at SS. The tile's inputs go straight into
 flops and its outputs come straight from flops, so the tile gets an input
 and an output delay of 376 ps (40% of the period) on every data port, which
 leaves the top at least 500 ps for each crossing of the boundary. The tile's

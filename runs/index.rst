@@ -22,8 +22,13 @@ R04   dmap_top     39dad83    global route +131.9     0              -137.5     
 R05   dmap_tile    ef582a3    sign-off     +92.8      0              +13.4      0      0      841.7        r05_tile_backend
 R06   dmap_top     (working)  clock tree   +11.9      0              +3.8       0             22,708       r06_top_clock_tree
 R07   dmap_top     5c66ca2    clock tree   -2.5       -2.5           +4.8                     22,849       r07_top_clock_balance
+R08   dmap_top     5c66ca2    detailed rte +12.5      0              -8.5       0      25,096 22,849       r08_top_route_band
+R09   dmap_top     (working)  detailed rte +11.3      0              -8.3       0      18,265 22,743       r09_top_band_55
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
-Runs marked "(working)" were made on the working tree before the commit
-that holds their change. Area is the design area that OpenROAD reports,
-which for the top includes the eight tiles and 16 SRAMs (17,103 um2).
+Runs marked "(working)" were made on the working tree before the commit that
+holds their change. For R08 and R09 the WNS and hold are those after repair
+at global route, and the DRC column is the router's count after its first
+iteration; neither run finished detailed routing. Area is the design area
+that OpenROAD reports, which for the top includes the eight tiles and 16
+SRAMs (17,103 um2).

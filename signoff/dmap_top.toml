@@ -50,6 +50,40 @@ modes    = ["func"]
 input_ns = [0.0, 0.470]
 
 # ============================================================================
+# Crossings
+# ============================================================================
+
+# Specification, section 6.4. The shift mode only shifts the chains.
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage_1", "u_ring_reset.stage_2"]
+modes  = ["func"]
+reason = "asynchronous pin, cleared into the ring domain by its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_commit.acknowledge", "u_ring.u_commit.request"]
+reason = "levels of the four-phase commit handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.reset", "u_ring_reset.reset"]
+reason = "each domain's reset state, seen by the other through a two-flop synchronizer and held for many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.g_scale[*].u_node.scale", "u_ring.u_node_0.slots", "u_ring.u_node_0.slot_count", "u_ring.u_node_0.commit_clear"]
+to     = ["u_commit.scales", "u_commit.pending_slots", "u_commit.pending_count", "u_commit.status_clear"]
+reason = "shadows locked in every node while the commit request is high, and loaded only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_commit.snapshot"]
+to     = ["u_ring.u_node_0.drops", "u_ring.u_node_0.status"]
+reason = "status snapshot held while the acknowledge is high, and sampled only after the synchronized acknowledge"
+
+# ============================================================================
 # Scan
 # ============================================================================
 

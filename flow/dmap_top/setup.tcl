@@ -37,7 +37,7 @@ set tile_columns       8
 set tile_column_width  48.1
 set tile_channel       10.0
 set tile_halo_bottom   2.0
-set band_height        39.0
+set band_height        55.0
 
 # Synchronizer flops stay out of the scan chains.
 set scan_exclude       {*u_core_reset* *u_ring_reset* *u_request_sync* *u_acknowledge_sync*}

@@ -1,0 +1,77 @@
+.. ============================================================================
+.. r09_top_band_55.rst : top rebuilt on a 55 um band
+.. ============================================================================
+
+R09 Top rebuilt on a 55 um band
+===============================
+
+After R08 the band was raised from 39 to 55 um (54.832 um on the tile grid)
+and the top was rebuilt from synthesis with ``make final-top`` (THREADS=8)
+on the working tree of commit 5d290d6 plus that setting. The run was stopped
+in the second iteration of detailed routing, because the session's time ran
+out before it could converge.
+
+Placement and clock tree
+------------------------
+
+No cell stands north of the tile row any more, and the rows beside the SRAMs
+are less crowded. The table below gives the cell area in 5 um bins after
+placement, before the clock tree.
+
+============== ================= ===============
+Rows (um)      Mean of bins      Worst bin
+============== ================= ===============
+0 to 5         14%               41%
+10 to 15       39%               77%
+40 to 45       44%               93%
+45 to 50       47%               100%
+50 to 55       31%               67%
+North of tiles no cells          
+============== ================= ===============
+
+Placement gave +147.8 ps of setup at SS. The clock tree took 2,377 balance
+buffers. Hold repair stopped short this time, on the ring's input ports:
+
+.. code-block:: text
+
+       final |       0 |     496 |            0 |    +2.4% | -144.747 | -3763.492 | u_ring/input_data[24]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The route stage's repair on global-route parasitics then left 8.3 ps:
+
+.. code-block:: text
+
+       final |       0 |       6 |            0 |    +0.3% |  -8.312 | -12.635 | u_ring/input_data[24]$_DFF_P_/SI
+
+Detailed route
+--------------
+
+The table below compares the detailed route with R08.
+
+=============================== ============ ============
+Figure                          R08          R09
+=============================== ============ ============
+Band height                     39 um        55 um
+Violations after iteration 1    25,096       18,265
+Second iteration, 30 to 40%     20,731       14,361
+=============================== ============ ============
+
+The violations fell by a quarter, so crowding was only part of the cause.
+The rows under the tile pins (40 to 55 um) now hold the densest logic, and
+the global route still takes the full capacity of M2 and M3 (R08).
+
+Global route with layer adjustments
+-----------------------------------
+
+A scratch global route of this run's clock-tree database was made with the
+capacity of M2 and M3 reduced by half and of M4 to M7 by a quarter. Its
+result is in the table below, if it finished before the session ended.
+
+Next
+----
+
+The route stage needs layer adjustments in global routing, so that global
+routing sees the congestion that the detailed router meets, and the rows
+under the tile pins need a lower placement density. Each must be judged at
+global route before the next detailed route. The hold miss on the ring's
+input ports needs an ECO or a delay cell at the port buffer.

@@ -20,8 +20,13 @@ The design is **not signed off**. The tile has been taken to GDS and its
 whole `signoff run` gives `SIGNOFF PASS` before the Vt recovery ECO (run R05,
 reproduced on commit 5c66ca2 with the same figures). The top has its clock
 trees with port registers inside the skew limit and hold repaired (run R07),
-but its detailed routing did not converge in this pass (run R08), so the top
-has no GDS, hand-off views or `signoff run` yet. The Vt recovery ECO has not
+but its detailed routing has not converged (runs R08 and R09): on the
+first 39 um band it left 25,096 violations after the first iteration, in
+the crowded rows under the tiles, and on a 55 um band 18,265. The global
+route still takes the full capacity of M2 and M3, which is the next fix. So
+the top has no GDS, hand-off views or `signoff run` yet, and `make signoff`
+has not been run end to end; its project checks have run on the tile (flat
+timing, scan shift) and on the synthesized netlists (label latency). The Vt recovery ECO has not
 been made. The RTL is frozen (specification, section 9.2). The table compares
 the specification's targets with what has been measured so far.
 
@@ -36,13 +41,13 @@ the specification's targets with what has been measured so far.
 | Tile static IR drop | 1.0% | 0.25% | R05 |
 | Tile DRC, LVS, routing | clean | clean, 0 router violations | R05 |
 | Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | `scripts/scan_shift.py --level tile` |
-| Top setup at SS, func | WNS >= 0 at 941 ps | -2.5 ps after the clock tree, repaired at global route | R07, R08 |
-| Top hold at FF | met | +9.4 ps after the clock tree, placement parasitics | R07 |
+| Top setup at SS, func | WNS >= 0 at 941 ps | +147.8 ps placed, +11.3 ps after repair at global route | R09 |
+| Top hold | met at SS and FF | -8.3 ps at global route, ring input ports | R09 |
 | Top port-register skew | 30 ps against the mean | clk -13.6 / +14.2 ps, ring_clk -22.4 / -13.9 ps (SS / FF) | R07 |
 | Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths | R07 |
 | SRAM clock advance at FF (DR-07) | at least 60 ps | 60.4 to 118.5 ps | R07 |
 | Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
-| Top outline | 3:1, long side south | 464.8 x 154.9 um (3.00) | R04 |
+| Top outline | 3:1, long side south | 464.8 x 154.9 um (3.00), band 55 um | R04, R09 |
 | Channels between tiles | at most 10 um | 9.98 um | R04 |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
 | Top static IR drop | 2.0% | not run | |
