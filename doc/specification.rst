@@ -487,6 +487,17 @@ Label latency            ``scripts/label_latency.py`` a symbol-to-label path has
 Clock report             ``scripts/clock_report.tcl`` (report only) insertion and port skew
 ======================== =========================== ===========================================
 
+The checks have known limits. The scan shift simulation has zero delay, so
+hold and setup on the chains come only from timing in ``shift`` mode, and it
+does not check the order of the flops within a chain, nor a flop whose scan
+enable is tied to another net that is high in shift. Only the shift itself
+is simulated, with both clocks in phase. The label latency count leaves out
+the 548 registers that sit on feedback loops (slot tables, commit and ring
+state), because a path through a loop has no finite count. The flat timing
+takes its port budgets from the mean clock arrival over every register, the
+tiles' flops and the SRAMs included, where the top's own timing leaves them
+out, and hold inside a tile reads 4 to 6 ps worse flat than alone.
+
 9.2 RTL freeze
 --------------
 

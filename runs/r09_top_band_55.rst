@@ -58,20 +58,34 @@ Second iteration, 30 to 40%     20,731       14,361
 
 The violations fell by a quarter, so crowding was only part of the cause.
 The rows under the tile pins (40 to 55 um) now hold the densest logic, and
-the global route still takes the full capacity of M2 and M3 (R08).
+the global route takes the full capacity of M2 and M3 (R08), which is tested
+below.
 
 Global route with layer adjustments
 -----------------------------------
 
 A scratch global route of this run's clock-tree database was made with the
-capacity of M2 and M3 reduced by half and of M4 to M7 by a quarter. Its
-result is in the table below, if it finished before the session ended.
+capacity of M2 and M3 reduced by half and of M4 to M7 by a quarter. It
+still ended without overflow, at about 10% usage on each layer:
+
+.. code-block:: text
+
+   M2             1001054         99240            9.91%             0 /  0 /  0
+   M3             1260610        139111           11.04%             0 /  0 /  0
+   M4             1463465        168939           11.54%             0 /  0 /  0
+   Total          7181863        584021            8.13%             0 /  0 /  0
+
+So the global route is not short of tracks even at those settings, and the
+detailed router fails inside single bins, where the cells stand at 90% to
+100% after the clock and hold buffers are legalized beside their loads and
+leave no room for pin access on M2. This was not tried further.
 
 Next
 ----
 
-The route stage needs layer adjustments in global routing, so that global
-routing sees the congestion that the detailed router meets, and the rows
-under the tile pins need a lower placement density. Each must be judged at
-global route before the next detailed route. The hold miss on the ring's
+The rows under the tile pins need room for pin access: cell padding in the
+top's legalization, a lower density there, and fewer hold buffers (the core
+chains are ordered by location, not by clock leaf, and 4,870 hold buffers
+serve their hops). Global-route overflow cannot judge these, so a short
+detailed route with its report after the first iteration is the measure. The hold miss on the ring's
 input ports needs an ECO or a delay cell at the port buffer.

@@ -17,18 +17,21 @@ routed tile is in `runs/r05_tile_routed.png`.
 ## Status
 
 The design is **not signed off**. The tile has been taken to GDS and its
-whole `signoff run` gives `SIGNOFF PASS` before the Vt recovery ECO (run R05,
-reproduced on commit 5c66ca2 with the same figures). The top has its clock
-trees with port registers inside the skew limit and hold repaired (run R07),
-but its detailed routing has not converged (runs R08 and R09): on the
-first 39 um band it left 25,096 violations after the first iteration, in
-the crowded rows under the tiles, and on a 55 um band 18,265. The global
-route still takes the full capacity of M2 and M3, which is the next fix. So
-the top has no GDS, hand-off views or `signoff run` yet, and `make signoff`
-has not been run end to end; its project checks have run on the tile (flat
-timing, scan shift) and on the synthesized netlists (label latency). The Vt recovery ECO has not
-been made. The RTL is frozen (specification, section 9.2). The table compares
-the specification's targets with what has been measured so far.
+whole `signoff run` gives `SIGNOFF PASS` before the Vt recovery ECO (run
+R05, rebuilt and run again on commit f6483a3 with the same figures). The top
+has its clock trees with port registers inside the skew limit and hold
+repaired (run R07), but its detailed routing has not converged (runs R08 and
+R09): on the first 39 um band it left 25,096 violations after the first
+iteration, in the crowded rows under the tiles, and on a 55 um band 18,265.
+Global routing shows no overflow even with M2 and M3 derated by half, so the
+markers most likely come from single bins packed to 90% or more by the clock
+and hold buffers, and the next fix is room for pin access there. So the top
+has no GDS, hand-off views or `signoff run` yet, and `make signoff` has not
+been run end to end; its project checks have run on the tile (flat timing,
+scan shift) and on the synthesized netlists (label latency). The Vt recovery
+ECO has not been made. The RTL is frozen (specification, section 9.2). The
+table compares the specification's targets with what has been measured so
+far.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
