@@ -8,8 +8,7 @@ R09 Top rebuilt on a 55 um band
 After R08 the band was raised from 39 to 55 um (54.832 um on the tile grid)
 and the top was rebuilt from synthesis with ``make final-top`` (THREADS=8)
 on the working tree of commit 5d290d6 plus that setting. The run was stopped
-in the second iteration of detailed routing, because the session's time ran
-out before it could converge.
+in the second iteration of detailed routing, before it converged.
 
 Placement and clock tree
 ------------------------
