@@ -13,6 +13,15 @@ set scan_out_buffer  BUFx2_ASAP7_75t_R
 set setup_margin     10
 set hold_margin      10
 
+# Hold repair may use the platform's delay cells, which the fractional-drive
+# rule of the cell list otherwise bars: one gives the delay of several
+# buffers, so fewer cells crowd the scan hops and port registers.
+set hold_cells       {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+
+# The router stops after this many iterations, so that a route that does not
+# converge still ends with its violations written out.
+set route_iterations 20
+
 # SRAM clock branch, advance and allowance for its buffer and wire in ps
 set sram_master      fakeram7_128x64
 set sram_clock       clk

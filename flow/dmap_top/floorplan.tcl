@@ -209,6 +209,19 @@ foreach inst [concat [instances_of dmap_tile] [instances_of fakeram7_128x64]] {
 # Rows and taps
 # ============================================================================
 
+# Rows stand only in the band. North of it the top places no cell (the tile
+# halos cover the channels), and rows there would only carry taps, fill and
+# rails that the router reads in every pass.
+set band_top_dbu [expr {round($band_top * $dbu)}]
+set cut_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $band_top_dbu} {
+    odb::dbRow_destroy $row
+    incr cut_rows
+  }
+}
+puts "floorplan: [llength [$block getRows]] rows in the band, $cut_rows rows north of it removed"
+
 tapcell \
   -distance       $tap_distance \
   -tapcell_master $tap_cell \

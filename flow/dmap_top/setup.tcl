@@ -39,6 +39,13 @@ set tile_channel       10.0
 set tile_halo_bottom   2.0
 set band_height        55.0
 
+# Placement. The top's cells fill about a third of the band's free area, but
+# the first routes (R08, R09) failed in bins packed to 90-100% once the tree
+# and hold buffers came in. A lower target density spreads the gearboxes and
+# a site of padding on each side of every cell keeps room for pin access.
+set place_density      0.55
+set cell_padding       1
+
 # Synchronizer flops stay out of the scan chains.
 set scan_exclude       {*u_core_reset* *u_ring_reset* *u_request_sync* *u_acknowledge_sync*}
 

@@ -6,6 +6,9 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/$block/clock.tcl
 load_corners $build/3_place.odb 0
+if {[info exists cell_padding]} {
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+}
 
 # ============================================================================
 # Scan-out buffers
@@ -51,6 +54,10 @@ report_tree 4_cts
 # ============================================================================
 
 repair_timing -setup -setup_margin $setup_margin
+# A block may free delay cells for hold repair only
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

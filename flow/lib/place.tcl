@@ -5,6 +5,12 @@
 source flow/lib/common.tcl
 load_stage $build/2_floorplan.odb
 
+# A block may pad every cell by some sites on each side, which the placer and
+# every legalization keep free for pin access.
+if {[info exists cell_padding]} {
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+}
+
 # ============================================================================
 # Global placement
 # ============================================================================

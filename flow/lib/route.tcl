@@ -6,6 +6,9 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/$block/clock.tcl
 load_corners $build/4_cts.odb 1
+if {[info exists cell_padding]} {
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+}
 
 # ============================================================================
 # Global route
@@ -30,6 +33,9 @@ foreach port $held_ports {
   set_case_analysis 0 [get_ports $port]
 }
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_groute_repair_congestion.rpt
@@ -52,11 +58,22 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# The filled database and its guides let a detailed route or an ECO start
+# again from here.
+write_guides $build/5_1_fill.guide
+write_stage $build/5_1_fill.odb
+
 # ============================================================================
 # Detailed route
 # ============================================================================
 
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+# A block may bound the router's iterations, so that a route that does not
+# converge still ends with its violations reported.
+set route_args {}
+if {[info exists route_iterations]} {
+  lappend route_args -droute_end_iter $route_iterations
+}
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -drc_report_iter_step 1 {*}$route_args
 
 # ASAP7's technology LEF has no antenna rules, so this check can only confirm
 # that none are broken.
