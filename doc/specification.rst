@@ -359,6 +359,15 @@ slice between them holds only the registers that face the SRAM pins, under
 a soft placement blockage. Port registers sit in the rows beside the south
 pins, and the ring nodes and synchronizers run along the band's north rows.
 No top signal crosses a tile, so M7 over the tiles stays almost free.
+Rows stand only in the band: north of it the top places no cell, and rows
+there would carry only taps, fill and rails for the router to read.
+
+The top's own cells fill about a third of the band's free area, but they
+gather under the tile pins, where the gearboxes meet the tiles' LLR outputs.
+Placement therefore aims at a density of 55% (70% in the tile) and pads
+every cell by one site on each side in every legalization, and hold repair
+may use the platform's delay cells (HBxp67, RVT), which the flow's
+fractional-drive rule bars elsewhere: one gives the delay of several buffers.
 
 All wide buses and the slot strobe leave the south edge, 1,031 pins on M4
 and M6 alternating pin by pin, at x positions on the M5 and M7 track grids

@@ -14,16 +14,19 @@ source scripts/step.sh
 # Tile
 # ============================================================================
 
+# The tile's sign-off runs while the top is built on the tile's views.
 step tile_build        make final-tile
-step tile_signoff      signoff run signoff/dmap_tile.toml -j "$jobs" --out build/signoff/dmap_tile
+step_background tile_signoff signoff run signoff/dmap_tile.toml -j "$jobs" --out build/signoff/dmap_tile
 
 # ============================================================================
 # Top
 # ============================================================================
 
+# The top's sign-off reads the tile's run, and runs beside the project checks.
 step top_build         make final-top
 step top_views         make views
-step top_signoff       signoff run signoff/dmap_top.toml -j "$jobs" --out build/signoff/dmap_top
+step_wait tile_signoff
+step_background top_signoff signoff run signoff/dmap_top.toml -j "$jobs" --out build/signoff/dmap_top
 
 # ============================================================================
 # Project checks
@@ -50,6 +53,8 @@ step label_latency_case tests/cases/label_latency/run_case.sh extra_stages final
 step scan_shift_tile   python3 scripts/scan_shift.py --level tile
 step scan_shift_case   python3 scripts/scan_shift.py --level tile --self-test
 step scan_shift_top    python3 scripts/scan_shift.py --level top
+
+step_wait top_signoff
 
 # ============================================================================
 # Tally

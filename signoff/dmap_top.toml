@@ -89,6 +89,6 @@ reason = "status snapshot held while the acknowledge is high, and sampled only a
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage  = "layout"
-reason = "the scan chains are stitched after placement, and the RTL drives scan_out low"
+reason = "the scan chains are stitched after placement: the RTL drives scan_out low and ties each tile's scan_in low, and the stitching joins them to the chains"

@@ -19,8 +19,10 @@ set hold_margin      10
 set hold_cells       {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
 # The router stops after this many iterations, so that a route that does not
-# converge still ends with its violations written out.
-set route_iterations 20
+# converge still ends with its violations written out. In run R11 the first
+# three iterations took 38, 42 and 30 minutes on 8 threads and left 16,294,
+# 3,401 and 2,712 violations, so this pass stops after the first.
+set route_iterations 0
 
 # SRAM clock branch, advance and allowance for its buffer and wire in ps
 set sram_master      fakeram7_128x64
@@ -335,10 +337,86 @@ proc balance_clock_leaves {clock} {
 }
 
 # ============================================================================
+# Supply rails
+# ============================================================================
+
+# The band's top row ends 22 nm below the tiles' halo, so the power grid
+# generator leaves out the via stacks from that row's outer rail to the M5
+# straps, whose landing would reach into the halo, and the rail is cut off
+# (signoff's grid check on run R11's filled database: 706 VDD pins). The
+# halo only keeps the grid and cells away from the tile, which stands 2 um
+# further north, so the stacks are copied from the rail below and the
+# straps extended to them before the clock tree is built.
+
+# M2 rails of a supply net, as {y xmin xmax} in database units
+proc supply_rails {net} {
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] ne "M2"} continue
+      lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+    }
+  }
+  return $rails
+}
+
+# Via boxes of a supply net from M2 up to M5, by the y of their origin
+proc supply_vias {net} {
+  set vias [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} continue
+      if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} continue
+      lassign [$box getViaXY] x y
+      dict lappend vias $y [list $swire $box $x]
+    }
+  }
+  return $vias
+}
+
+proc connect_rails {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set pitch [expr {round(0.54 * [$block getDbUnitsPerMicron])}]
+  set vias [supply_vias $net]
+  set added 0
+  foreach rail [supply_rails $net] {
+    lassign $rail y
+    if {[dict exists $vias $y]} continue
+    set below [expr {$y - $pitch}]
+    if {![dict exists $vias $below]} {
+      error "rails: $net_name rail at [expr {$y / 1000.0}] um has no connected rail below it"
+    }
+    # The stacks of the rail below, moved up by one rail pitch
+    foreach entry [dict get $vias $below] {
+      lassign $entry swire box x
+      odb::dbSBox_create $swire [$box getBlockVia] $x $y [$box getWireShapeType]
+      incr added
+    }
+    # M5 straps that end at the rail below reach the new stacks
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        set overhang [expr {[$box yMax] - $below}]
+        if {$overhang < 0 || $overhang > $pitch / 2} continue
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [expr {$y + $overhang}] [$box getWireShapeType]
+      }
+    }
+    puts [format "rails: %s rail at %.3f um joined to the M5 straps by %d vias" $net_name [expr {$y / 1000.0}] $added]
+  }
+  return $added
+}
+
+# ============================================================================
 # Stage procedures
 # ============================================================================
 
 proc before_clock_tree {} {
+  connect_rails VDD
+  connect_rails VSS
   check_tile_views
   detach_sram_clocks
 }
