@@ -6,7 +6,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-4}
+# The tile's run shares the machine with the top build (8 threads), the top's
+# with the project checks; the top's DRC is most of its run.
+tile_jobs=${SIGNOFF_TILE_JOBS:-4}
+top_jobs=${SIGNOFF_TOP_JOBS:-8}
 logs=build/signoff_checks
 source scripts/step.sh
 
@@ -16,7 +19,7 @@ source scripts/step.sh
 
 # The tile's sign-off runs while the top is built on the tile's views.
 step tile_build        make final-tile
-step_background tile_signoff signoff run signoff/dmap_tile.toml -j "$jobs" --out build/signoff/dmap_tile
+step_background tile_signoff signoff run signoff/dmap_tile.toml -j "$tile_jobs" --out build/signoff/dmap_tile
 
 # ============================================================================
 # Top
@@ -26,7 +29,7 @@ step_background tile_signoff signoff run signoff/dmap_tile.toml -j "$jobs" --out
 step top_build         make final-top
 step top_views         make views
 step_wait tile_signoff
-step_background top_signoff signoff run signoff/dmap_top.toml -j "$jobs" --out build/signoff/dmap_top
+step_background top_signoff signoff run signoff/dmap_top.toml -j "$top_jobs" --out build/signoff/dmap_top
 
 # ============================================================================
 # Project checks
