@@ -477,8 +477,9 @@ level's locked limits.
 ------------------
 
 The checks in the table below cover what the ``signoff`` command does not
-measure. ``make signoff`` rebuilds both levels, runs the command on each and
-then runs these scripts, each of which is also run once on a bad input.
+measure. ``make signoff`` rebuilds both levels and runs the command on each,
+the tile's beside the top's build and the top's beside these scripts, each
+of which is also run once on a bad input.
 
 ======================== =========================== ===========================================
 Check                    Script                      Fails when

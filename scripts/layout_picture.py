@@ -2,9 +2,11 @@
 # layout_picture.py : small PNG of a placed or routed database
 # ============================================================================
 
-# Run as: openroad -python -exit scripts/layout_picture.py DATABASE OUT.png [WIDTH]
-# Macros are drawn in colour, standard cells as a density map, pins in red.
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE OUT.png [WIDTH] [DRC_REPORT]
+# Macros are drawn in colour, standard cells as a density map, pins in red,
+# and the markers of a detailed router's DRC report, if given, in magenta.
 
+import re
 import struct
 import sys
 import zlib
@@ -18,6 +20,7 @@ import odb
 database_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+drc_report = sys.argv[4] if len(sys.argv) > 4 else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -81,6 +84,27 @@ for bterm in block.getBTerms():
             for y in range(max(0, top - 1), min(height, bottom + 1)):
                 for x in range(left, right):
                     pixels[y][x] = PIN_COLOUR
+
+MARKER_COLOUR = (230, 0, 200)
+MARKER = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+if drc_report:
+    dbu = block.getDbUnitsPerMicron()
+    markers = 0
+    with open(drc_report) as report:
+        for line in report:
+            found = MARKER.search(line)
+            if not found:
+                continue
+            markers += 1
+            x = int((float(found[1]) * dbu - die.xMin()) * scale)
+            y = height - 1 - int((float(found[2]) * dbu - die.yMin()) * scale)
+            for dy in (0, 1):
+                for dx in (0, 1):
+                    if 0 <= y - dy < height and 0 <= x + dx < width:
+                        pixels[y - dy][x + dx] = MARKER_COLOUR
+    if not markers:
+        sys.exit(f"{drc_report}: no marker read")
+    print(f"{drc_report}: {markers} markers")
 
 # ============================================================================
 # PNG
