@@ -506,7 +506,12 @@ the 548 registers that sit on feedback loops (slot tables, commit and ring
 state), because a path through a loop has no finite count. The flat timing
 takes its port budgets from the mean clock arrival over every register, the
 tiles' flops and the SRAMs included, where the top's own timing leaves them
-out, and hold inside a tile reads 4 to 6 ps worse flat than alone.
+out, and hold inside a tile reads 4 to 6 ps worse flat than alone. The layout
+target check takes a non-scan flop for a lockup when its D is driven, through
+buffers and inverters, by a scan flop and its output reaches only scan
+inputs; its bad case is a lockup-type flop on no chain, and a lockup on a
+chain in the wrong place (between two flops of opposite edges) is not
+detected.
 
 9.2 RTL freeze
 --------------

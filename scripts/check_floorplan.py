@@ -499,9 +499,73 @@ def synchronizer_scopes(netlist):
     return scopes
 
 
+# Buffers and inverters that a chain hop may pass through (hold and repair)
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+TRACE_DEPTH = 16
+
+
+def signal_iterms(inst, io_type):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getIoType() == io_type and iterm.getSigType() == "SIGNAL" and iterm.getNet() is not None]
+
+
+# The cell output that drives an input pin, through buffers and inverters
+def traced_driver(iterm):
+    for _ in range(TRACE_DEPTH):
+        drivers = [other for other in iterm.getNet().getITerms() if other.getIoType() == "OUTPUT"]
+        if len(drivers) != 1:
+            return None
+        driver = drivers[0]
+        inst = driver.getInst()
+        if not PASS_THROUGH.match(inst.getMaster().getName()):
+            return driver
+        inputs = signal_iterms(inst, "INPUT")
+        if len(inputs) != 1:
+            return None
+        iterm = inputs[0]
+    return None
+
+
+# The input pins that an output reaches, through buffers and inverters
+def traced_loads(iterm):
+    loads = []
+    outputs = [iterm]
+    for _ in range(TRACE_DEPTH):
+        following = []
+        for output in outputs:
+            for other in output.getNet().getITerms():
+                if other.getIoType() != "INPUT":
+                    continue
+                inst = other.getInst()
+                if PASS_THROUGH.match(inst.getMaster().getName()):
+                    following += signal_iterms(inst, "OUTPUT")
+                else:
+                    loads.append(other)
+        if not following:
+            return loads
+        outputs = following
+    return loads
+
+
+# A lockup flop sits on a chain hop: its D comes from a scan flop and its
+# output reaches the scan input of the next one.
+def chain_lockup(inst):
+    inputs = [iterm for iterm in signal_iterms(inst, "INPUT") if iterm.getMTerm().getName() == "D"]
+    outputs = signal_iterms(inst, "OUTPUT")
+    if len(inputs) != 1 or len(outputs) != 1:
+        return False
+    driver = traced_driver(inputs[0])
+    if driver is None or not SCAN_MASTER.match(driver.getInst().getMaster().getName()):
+        return False
+    loads = traced_loads(outputs[0])
+    return bool(loads) and all(load.getMTerm().getName() == "SI" and SCAN_MASTER.match(load.getInst().getMaster().getName())
+                               for load in loads)
+
+
 def check_scan_block(block, name, scopes, failures):
     plain = []
     flops = 0
+    lockups = 0
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if not FLOP_MASTER.match(master):
@@ -511,7 +575,12 @@ def check_scan_block(block, name, scopes, failures):
             continue
         if any(scope_name(inst.getName()).startswith(scope) for scope in scopes):
             continue
+        if chain_lockup(inst):
+            lockups += 1
+            continue
         plain.append(f"{inst.getName()} ({master})")
+    if lockups:
+        print(f"check_floorplan: {name} has {lockups} lockup flops on chain hops")
     if not flops:
         failures.add("scan", f"{name} has no flops to check")
     if plain:

@@ -87,8 +87,12 @@ reason = "status snapshot held while the acknowledge is high, and sampled only a
 # Scan
 # ============================================================================
 
+# The RTL ties each tile's scan_in low and the stitching joins it to a chain
+# hop. With scan_en low the tile's flops take D, so the pins are held low in
+# the comparison (a trial with the pins listed as ports was refused: ports
+# name top-level ports only).
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold   = { scan_en = 0, "dmap_tile/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched after placement: the RTL drives scan_out low and ties each tile's scan_in low, and the stitching joins them to the chains"
