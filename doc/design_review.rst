@@ -61,12 +61,12 @@ The findings are listed in the table below.
      - medium
      - A buffered 50 ps SRAM clock advance is 25 ps at FF, and up to 1,168 SRAM inputs miss hold.
      - The advance is sized at FF (at least 60 ps).
-     - run R07: advance 60.4 to 118.5 ps at FF, no hold buffer on an SRAM input, worst SRAM input hold +30.2 ps with placement parasitics (run R06 had one SRAM 1.8 ps short of 60 ps); not yet measured on a routed top
+     - run R07: advance 60.4 to 118.5 ps at FF, no hold buffer on an SRAM input, worst SRAM input hold +30.2 ps with placement parasitics (run R06 had one SRAM 1.8 ps short of 60 ps); run R12, routed and extracted with 5% derates: SRAMs 67 to 145 ps ahead at FF, worst SRAM input hold +37.9 ps, no hold buffer on an SRAM input (the route is not clean: 16,327 router violations)
    * - DR-08
      - medium
      - 150 ps ring hold uncertainty needs about 4,000 hold buffers.
      - Ring stages alternate clock edges, and shadows load from a stage of the other edge.
-     - run R07: met at the clock tree, no hold buffer on a path inside the ring (R06 had 10,723 from the ring scan chain's same-edge hops, now alternated with 251 lockup flops); 659 on the ring's port paths; FF hold on ``ring_clk`` not yet measured on a routed top
+     - run R07: met at the clock tree, no hold buffer on a path inside the ring (R06 had 10,723 from the ring scan chain's same-edge hops, now alternated with 251 lockup flops); 659 on the ring's port paths; run R12, routed and extracted with 5% derates: worst FF hold into the ring's registers +26.4 ps, ``ring_out_data`` output hold -7.3 ps (port budget, listed as a miss)
    * - DR-09
      - medium
      - 0.11 um2 a cell leaves too little for scan flops, so the tile runs near 67%.
@@ -76,7 +76,7 @@ The findings are listed in the table below.
      - medium
      - The packer slice between the SRAMs is nearly full.
      - Only SRAM-facing registers sit in the slice, under a soft blockage.
-     - run R06: slices hold at most 14.5% of their free area after hold repair, no global-route overflow at the slice mouths
+     - run R06: slices hold at most 14.5% of their free area after hold repair, no global-route overflow at the slice mouths; run R12 (routed): cells fill 2.6% to 4.8% of each slice, no global-route overflow
    * - DR-11
      - low
      - A partial slice waits for input, so a bench that waits for every LLR times out.
@@ -124,7 +124,10 @@ hops needed about 150 ps of added hold delay. Run R07 alternates the edges
 along the chain and puts a falling-edge lockup flop into each of the 251
 hops left between rising-edge flops, and no hold buffer then serves a path
 inside the ring. These figures come from the clock-tree stage with
-placement parasitics, and the routed top must confirm them.
+placement parasitics. Run R12 measured them again on the first routed and
+extracted top, whose detailed routing is not clean (16,327 router
+violations, 955 shorts in the layout's netlist), so they stand until a
+clean route repeats them.
 
 DR-16 and DR-17 cannot be shown by a zero-delay simulation. They are covered
 by the timing of the ``rst_n`` input budget: the constraints enable the
@@ -132,5 +135,7 @@ timer's clear arcs, so the assertion path from ``rst_n`` through the clear of
 the first two synchronizer flops to the third is checked, and the release is
 checked as recovery and removal at the first two. At SS after placement the
 assertion path has +190.9 ps, recovery +371.5 ps and removal +39.2 ps, with
-ideal clocks. Both corners with the clock tree are judged at sign-off, which
-has not been run yet.
+ideal clocks. Both corners with the clock tree are judged at sign-off. Run
+R12's sign-off, on a routed but unclean top, passed recovery and removal at
+SS, TT and FF; removal at the first synchronizer flop had +33.1, +9.7 and
++1.1 ps, so the FF margin is thin.

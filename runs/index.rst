@@ -26,6 +26,8 @@ R08   dmap_top     5c66ca2    detailed rte +12.5      0              -8.5       
 R09   dmap_top     (working)  detailed rte +11.3      0              -8.3       0      18,265 22,743       r09_top_band_55
 R10   dmap_top     (scratch)  placement    +147.7     0              -132.1            21,466       r10_top_padding_probe
 R11   dmap_top     346ab5b    detailed rte +10.3      0              +4.5       0      2,712  22,578       r11_top_route_density
+R12   dmap_top     f34560f    sign-off     -35.2      -78.1          -15.8      0      16,327 22,608       r12_top_signoff
+R12   dmap_tile    f34560f    sign-off     +92.8      0              +13.4      0      0      841.7        r12_top_signoff
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that
@@ -33,6 +35,8 @@ holds their change, and R10 was made on a scratch copy with one setting that
 the flow does not have. For R08, R09 and R11 the WNS and hold are those after
 repair at global route, and the DRC column is the router's count after its
 first iteration (R08, R09) or third (R11); none of them finished detailed
-routing. Area is the design
+routing. R12's top was routed once by design (``route_iterations`` 0); its
+DRC column is the router's count, and its WNS, TNS and hold are the
+sign-off's at SS (TNS from the flow's own extraction). Area is the design
 area that OpenROAD reports, which for the top includes the eight tiles and
 16 SRAMs (17,103 um2).

@@ -8,53 +8,58 @@ symbol into 512-bit beats for the FEC through 16 SRAMs. It is built as eight
 instances of one hardened tile (`dmap_tile`, two lanes each) under the top
 level `dmap_top`, with a register ring on its own clock.
 
-![Top level after its clock tree](runs/r07_top_cts.png)
+![Top level after its first route](runs/r12_top_final.png)
 
-The top after its clock tree (run R07): tiles in blue above the band, SRAM
-pairs in orange, standard cells in grey, the 1,031 south pins in red. The
-routed tile is in `runs/r05_tile_routed.png`.
+The top after its first route (run R12): tiles in blue above the band, SRAM
+pairs in orange, standard cells in grey, the 1,031 south pins in red and the
+detailed router's 16,327 remaining violations in magenta. The routed tile is
+in `runs/r05_tile_routed.png`.
 
 ## Status
 
 The design is **not signed off**. The tile has been taken to GDS and its
 whole `signoff run` gives `SIGNOFF PASS` before the Vt recovery ECO (run
-R05, rebuilt and run again on commit f6483a3 with the same figures). The top
-has its clock trees with port registers inside the skew limit and hold
-repaired (run R07), but its detailed routing has not converged (runs R08 and
-R09): on the first 39 um band it left 25,096 violations after the first
-iteration, in the crowded rows under the tiles, and on a 55 um band 18,265.
-Global routing shows no overflow even with M2 and M3 derated by half, so the
-markers most likely come from single bins packed to 90% or more by the clock
-and hold buffers, and the next fix is room for pin access there. So the top
-has no GDS, hand-off views or `signoff run` yet, and `make signoff` has not
-been run end to end; its project checks have run on the tile (flat timing,
-scan shift) and on the synthesized netlists (label latency). The Vt recovery
-ECO has not been made. The RTL is frozen (specification, section 9.2). The
+R05, and again inside `make signoff` in run R12 with the same figures). The
+top has been taken to GDS once, by the first end-to-end `make signoff` (run
+R12), but dirty: its detailed routing does not converge in the time a pass
+allows (run R11: 16,294, 3,401 and 2,712 violations after the first three
+iterations, 30 to 45 minutes each, nearly all in the 16 um strip between the
+SRAM tops and the tile pins), so R12 routed it once and kept 16,327 router
+violations. Its `signoff run` fails, and each miss stands in
+`signoff/pending` with its figure: routing, LVS shorts, DRC, setup (-35.2
+ps, three clock-gate enables) and hold (-15.8 ps), slew on the ring chain's
+scan inputs and clock slew at TT. The top's hand-off views exist but come
+from that dirty layout. The project checks all ran on the final netlists:
+scan shift, label latency, reset, Vt mix and layout targets pass; flat timing
+fails with the top's own setup and hold misses. The Vt recovery ECO has not
+been made. The RTL is frozen (specification, section 9.2). The
 table compares the specification's targets with what has been measured so
 far.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols a cycle | 16.00 | bench `workload`, `signoff --only bench` |
-| Label latency | at most 8 cycles | 6 registers on every path, synthesized netlists | `scripts/label_latency.py`, bench |
+| Label latency | at most 8 cycles | 6 registers on every path of the final netlists | R12, `scripts/label_latency.py`, bench |
 | LLRs | bit-exact with the model | bit-exact, 2,048 model vectors | bench `vectors`, `scales` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, both levels |
 | Tile setup at SS, func | WNS >= 0 at 941 ps | +92.8 ps, routed and extracted | R05 |
 | Tile hold at FF | met | +13.4 ps (+13.4 ps flat) | R05, `scripts/flat_timing.sh --level tile` |
 | Tile static IR drop | 1.0% | 0.25% | R05 |
 | Tile DRC, LVS, routing | clean | clean, 0 router violations | R05 |
-| Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | `scripts/scan_shift.py --level tile` |
-| Top setup at SS, func | WNS >= 0 at 941 ps | +147.8 ps placed, +11.3 ps after repair at global route | R09 |
-| Top hold | met at SS and FF | -8.3 ps at global route, ring input ports | R09 |
-| Top port-register skew | 30 ps against the mean | clk -13.6 / +14.2 ps, ring_clk -22.4 / -13.9 ps (SS / FF) | R07 |
-| Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths | R07 |
-| SRAM clock advance at FF (DR-07) | at least 60 ps | 60.4 to 118.5 ps | R07 |
+| Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | R12, `scripts/scan_shift.py --level tile` |
+| Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,092 elements, pass | R12, `scripts/scan_shift.py --level top` |
+| Top setup at SS, func | WNS >= 0 at 941 ps | -35.2 ps signed off on a dirty route (3 endpoints); flat -55.7 ps | R12 |
+| Top hold | met at SS and FF | -15.8 ps SS, -13.8 ps TT, -15.8 ps FF (sign-off, dirty route) | R12 |
+| Top port-register skew | 30 ps against the mean | clk +29.9 / +23.5 ps, ring_clk -11.4 / +15.6 ps (SS / FF), routed | R12, `scripts/clock_report.tcl` |
+| Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths (R07); ring registers' FF hold +26.4 ps routed | R07, R12 |
+| SRAM clock advance at FF (DR-07) | at least 60 ps | 67 to 145 ps routed, SRAM input hold +37.9 ps | R12 |
 | Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
-| Top outline | 3:1, long side south | 464.8 x 154.9 um (3.00), band 55 um | R04, R09 |
+| Top outline | 3:1, long side south | 464.8 x 154.9 um (3.00), band 55 um | R04, R09, R12 |
+| Top DRC, LVS, routing | clean | 16,327 router violations, 955 LVS shorts | R12 |
 | Channels between tiles | at most 10 um | 9.98 um | R04 |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
-| Top static IR drop | 2.0% | not run | |
-| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | before the ECO: tile RVT 96.2%, SLVT 0% | `scripts/vt_mix.py` |
+| Top static IR drop | 2.0% | 1.60% (11.2 mV) | R12 |
+| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | before the ECO: tile RVT 95.3%, SLVT 0.2%; top RVT 82.5%, SLVT 0.4% | R12, `scripts/vt_mix.py` |
 | Tile cells | 24,000 planned | 5,673 (plan corrected) | R01 |
 
 ## Layout of the repository
@@ -96,12 +101,14 @@ with a bad input that must fail.
     make signoff
 
 rebuilds both levels to GDS as far as their inputs changed, runs `signoff
-run` on the tile and then on the top, and then the project's own checks
-(specification, section 9.1): scan shift simulation of every chain, flat
-timing of both final netlists and SPEFs at SS and FF, the four-state reset
-check, Vt mix, layout targets, label latency and the clock report, each with
-its bad-input case. It takes hours and runs outside CI; its logs are in
-`build/signoff_checks/`.
+run` on the tile beside the top's build and on the top beside the project's
+own checks (specification, section 9.1): scan shift simulation of every
+chain, flat timing of both final netlists and SPEFs at SS and FF, the
+four-state reset check, Vt mix, layout targets, label latency and the clock
+report, each with its bad-input case. Its first run (R12) took 98 minutes
+with the top rebuilt from its clock tree; from scratch the tile adds about
+half an hour and the top's synthesis and placement another quarter. It runs
+outside CI; its logs are in `build/signoff_checks/`.
 
     make views
 
