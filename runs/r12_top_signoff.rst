@@ -132,3 +132,20 @@ early and late derates, the sign-off's.
   the 3,942 at the top level were not sorted by the domain they serve.
 * DR-10: the cells inside each column's slice fill 2.6% to 4.8% of it, and
   global routing had no overflow anywhere.
+
+Second run
+----------
+
+``make signoff`` was run a second time on commit 1be264b, with the fixed
+``[[inserted]]`` entry, the layout target check that knows lockups and the
+pending list. Nothing was rebuilt (the build steps took 1 to 3 s). The
+tile's ``signoff run`` gave SIGNOFF PASS again (604 s). The top's gave
+**SIGNOFF OPEN**: 23 checks passed, equiv and rtl among them (6 of 6 each),
+and routing, drc, lvs, slack, clocks, electrical and record open, each with
+the same figure as the first run (setup -35.2 ps, hold -15.8 ps, 11,779
+router and 1,636 DRC violations, IR 1.60%), so ``signoff/pending`` holds
+every miss (1,869 s on 8 jobs). Of the project checks 17 passed, layout
+targets among them (251 lockups on chain hops), and flat timing failed with
+the top's own misses (func SS setup -55.7 ps, hold -15.8 ps), which stay
+listed here and in the README. The whole run took 46 minutes.
+

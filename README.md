@@ -25,13 +25,14 @@ R12), but dirty: its detailed routing does not converge in the time a pass
 allows (run R11: 16,294, 3,401 and 2,712 violations after the first three
 iterations, 30 to 45 minutes each, nearly all in the 16 um strip between the
 SRAM tops and the tile pins), so R12 routed it once and kept 16,327 router
-violations. Its `signoff run` fails, and each miss stands in
+violations. Its `signoff run` gives `SIGNOFF OPEN` (23 checks passed, the
+second `make signoff` of R12), and each open miss stands in
 `signoff/pending` with its figure: routing, LVS shorts, DRC, setup (-35.2
 ps, three clock-gate enables) and hold (-15.8 ps), slew on the ring chain's
-scan inputs and clock slew at TT. The top's hand-off views exist but come
+scan inputs, clock slew at TT and the top's figures not yet recorded. The top's hand-off views exist but come
 from that dirty layout. The project checks all ran on the final netlists:
 scan shift, label latency, reset, Vt mix and layout targets pass; flat timing
-fails with the top's own setup and hold misses. The Vt recovery ECO has not
+fails with the top's own setup and hold misses (-55.7 ps and -15.8 ps). The Vt recovery ECO has not
 been made. The RTL is frozen (specification, section 9.2). The
 table compares the specification's targets with what has been measured so
 far.
