@@ -28,11 +28,12 @@ R10   dmap_top     (scratch)  placement    +147.7     0              -132.1     
 R11   dmap_top     346ab5b    detailed rte +10.3      0              +4.5       0      2,712  22,578       r11_top_route_density
 R12   dmap_top     f34560f    sign-off     -35.2      -78.1          -15.8      0      16,327 22,608       r12_top_signoff
 R12   dmap_tile    f34560f    sign-off     +92.8      0              +13.4      0      0      841.7        r12_top_signoff
+R13   dmap_top     (scratch)  clock tree   +12.5      0              -17.3                    22,464       r13_top_sram_low
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that
-holds their change, and R10 was made on a scratch copy with one setting that
-the flow does not have. For R08, R09 and R11 the WNS and hold are those after
+holds their change, and R10 and R13 were made on scratch copies with one
+setting that the flow does not have. For R08, R09 and R11 the WNS and hold are those after
 repair at global route, and the DRC column is the router's count after its
 first iteration (R08, R09) or third (R11); none of them finished detailed
 routing. R12's top was routed once by design (``route_iterations`` 0); its

@@ -72,7 +72,7 @@ Iteration   Time       Violations   Rows 40 to 55 um
 
 After the second iteration the south pins hold 32 markers (R08: about 800
 after its first) and the rest lie in the strip between the SRAM tops
-(38.3 um) and the tile pins (56.8 um), densest under tiles 1 and 2 (x 60 to
+(38.2 um) and the tile pins (56.8 um), densest under tiles 1 and 2 (x 60 to
 160 um). Most are M2 and M4 end-of-line keep-out, M2 shorts and M3 spacing,
 between signal nets (1,732) and between signals and the supply (427).
 
@@ -95,9 +95,10 @@ them made the check pass (7 of 7 items). It now runs before the clock tree
 Next
 ----
 
-The strip under the tile pins is 16.5 um tall between the SRAMs and the
-tiles, and it holds the gearboxes, the tile-pin nets and most clock and hold
-buffers. The SRAM pairs stand in the middle of the band; set lower, they
-would leave about twice that height under the tile pins, with the port
-registers reaching the south pins through the gaps between the columns.
-That is a floorplan change, to be judged by a short detailed route.
+The strip between the SRAM tops and the tile pins is 18.6 um tall, 14.6 um
+of rows once the halos are taken off, and it holds the gearboxes, the
+tile-pin nets and most clock and hold buffers. The SRAM pairs stand in the
+middle of the band; set lower, they would leave more height under the tile
+pins, with the port registers reaching the south pins through the gaps
+between the columns. That is a floorplan change, to be judged by a short
+detailed route (probe R13).
