@@ -23,7 +23,7 @@ R05, and again inside `make signoff` in run R12 with the same figures). The
 top has been taken to GDS once, by the first end-to-end `make signoff` (run
 R12), but dirty: its detailed routing does not converge in the time a pass
 allows (run R11: 16,294, 3,401 and 2,712 violations after the first three
-iterations, 30 to 45 minutes each, nearly all in the 16 um strip between the
+iterations, 30 to 45 minutes each, nearly all in the 18.6 um strip between the
 SRAM tops and the tile pins), so R12 routed it once and kept 16,327 router
 violations. Its `signoff run` gives `SIGNOFF OPEN` (23 checks passed, the
 second `make signoff` of R12), and each open miss stands in
@@ -32,7 +32,10 @@ ps, three clock-gate enables) and hold (-15.8 ps), slew on the ring chain's
 scan inputs, clock slew at TT and the top's figures not yet recorded. The top's hand-off views exist but come
 from that dirty layout. The project checks all ran on the final netlists:
 scan shift, label latency, reset, Vt mix and layout targets pass; flat timing
-fails with the top's own setup and hold misses (-55.7 ps and -15.8 ps). The Vt recovery ECO has not
+fails with the top's own setup and hold misses (-55.7 ps and -15.8 ps). A
+probe with the SRAM pairs set low in the band (run R13) eased that strip
+through the clock tree (worst bin 85% instead of 93%) and is the next
+floorplan to route. The Vt recovery ECO has not
 been made. The RTL is frozen (specification, section 9.2). The
 table compares the specification's targets with what has been measured so
 far.
