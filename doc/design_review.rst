@@ -14,7 +14,8 @@ cases through it. Each finding below has a failing case that was shown on the
 plan, and the plan and the specification were corrected for every one. The
 last column names the testbench run (``+test=NAME`` of ``tb/dmap_tb.sv``) or
 the layout run that covers it. DR-13 to DR-17 come from a second reading of
-the plan, done the same way.
+the plan, done the same way, and RV2-1 to RV2-3 from a reading of the outline
+that was derived again at RTL freeze.
 
 The findings are listed in the table below.
 
@@ -112,6 +113,22 @@ The findings are listed in the table below.
      - Eight slices released from reset on different edges start on different words.
      - ``rst_n`` is released synchronously to ``clk`` with a 470 ps budget.
      - recovery and removal at the first synchronizer flop at sign-off
+
+   * - RV2-1
+     - medium
+     - A 400 um die at a 50 um column pitch leaves the outer tiles and SRAMs, and the outer halos, outside the core, so placement fails.
+     - The width is seven tile pitches, one SRAM pair, the outer halos and the core margins (404.2 um, section 8.1 of the specification), and the floorplan stops on any tile or SRAM outside the core.
+     - floorplan check ``outline`` (case ``die_narrow``), run R14
+   * - RV2-2
+     - low
+     - A fixed 95 um band puts a reshaped 35.37 um tile 0.30 um past the core on a 133.33 um die, and the floorplan stops.
+     - The band is what the die leaves below the tile row, its halo and the margin, and the tile row stands at the top of the core.
+     - floorplan check ``tile_row``, run R14
+   * - RV2-3
+     - open
+     - The same power on a die of three quarters the area can raise the static drop from R12's 1.60% to about 2.16%, over the top's 2.0% share.
+     - The specification states the feed points, and the grid is checked on the first placed database of the new outline.
+     - ``signoff run --only ir`` on the first routed database of the new outline (on R14's placed database it stops, since the power figure needs extracted wires)
 
 2. Notes on the cover
 =====================

@@ -349,18 +349,21 @@ SRAM inputs' hold (DR-07).
 7.1 Top
 -------
 
-The top is a 3:1 rectangle with the long side south, 464.8 x 154.9 um. The
-eight tiles stand in one row directly on a 55 um band, each above its own
-eighth of the south edge, with plain channels of 9.98 um between them (the
-tile pitch is a whole number of M5 tracks). The band holds the top logic and
-the SRAM pairs. In each column SRAM A is mirrored (MY) with its
-M4 pins facing east and SRAM B is unrotated with its pins facing west. The
-slice between them holds only the registers that face the SRAM pins, under
-a soft placement blockage. Port registers sit in the rows beside the south
-pins, and the ring nodes and synchronizers run along the band's north rows.
-No top signal crosses a tile, so M7 over the tiles stays almost free.
-Rows stand only in the band: north of it the top places no cell, and rows
-there would carry only taps, fill and rails for the router to read.
+The top is a 3:1 rectangle with the long side south, 404.2 x 134.733 um
+(54,459 um2). Its width is set by the eight SRAM columns (section 8.1). The
+eight tiles stand in one row at the top of the core, each above its own
+eighth of the south edge, at a pitch of 49.968 um (a whole number of M5
+tracks), so the plain channels between them are 1.868 um wide. The band below
+the tiles is 102.06 um tall and holds the top logic and the SRAM pairs. In
+each column SRAM A is mirrored (MY) with its M4 pins facing east and SRAM B
+is unrotated with its pins facing west. The slice between them holds only the
+registers that face the SRAM pins, under a soft placement blockage. The pairs
+stand 10 um above the south edge, so about 7 um of rows along the south pins
+hold the port registers and the 72 um between the SRAM tops and the tile pins
+hold the gearboxes, the packer's buffers and the ring. No top signal crosses
+a tile, so M7 over the tiles stays almost free. Rows stand only in the band,
+because a row under a tile would carry only taps, fill and rails for the
+router to read.
 
 The top's own cells fill about a third of the band's free area, but they
 gather under the tile pins, where the gearboxes meet the tiles' LLR outputs.
@@ -375,15 +378,15 @@ so that the router can drop a via onto each. Both layers are horizontal, so
 the pins are placed one by one from the committed pin-order file
 ``flow/dmap_top/pin_order.csv``, which is also a hand-off view. The ring and
 ``scan_in`` pins are on the west edge and ``ring_out`` and ``scan_out`` on
-the east edge.
+the east edge, from 70 um down, above the SRAM pairs.
 
 7.2 Tile
 --------
 
 The tile outline is derived from the first synthesis at 58% utilization,
 with every flop counted as an SDFHx1 scan flop (0.36 um2), which gives
-48.1 x 29.43 um (section 8.1). Its width is fixed at 48.1 um by the column
-pitch less the channel. Its data pins are on the south edge on M5, grouped by
+48.1 x 29.43 um (1,415.6 um2, section 8.1). Its width fits the 49.968 um
+column pitch with a channel of 1.868 um. Its data pins are on the south edge on M5, grouped by
 lane in the spine order, with the clock and the control inputs in the
 middle. Scan inputs are on the west edge and scan outputs on the east edge.
 The tile routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
@@ -420,22 +423,28 @@ are standard cells without fill, taps or decap.
 Level             Cells (plan) Cells (synthesis)     Outline
 ================= ============ ===================== ======================
 ``dmap_tile``     24,000       5,673                 48.1 x 29.43 um
-``dmap_top`` own  12,000       19,822                band of 464.8 x 55 um
+``dmap_top`` own  12,000       19,822                band of 404.2 x 102 um
 SRAMs             16           16                    16.72 x 21.6 um each
-Total             204,000      65,206                464.8 x 154.9 um
+Total             204,000      65,206                404.2 x 134.733 um
 ================= ============ ===================== ======================
 
-The tile's core is 46.98 um wide (the column pitch less the channel and the
-tile's own margins) and 105 rows of 0.27 um tall, which holds 771.5 um2 at
-58%. The top's width is set by the eight SRAM pairs and their columns, each
-48.04 um wide with its slice, at a pitch of 58.1 um, and its height by the
-3:1 outline. The band was first 39 um tall, but the top's own logic with
-its clock and hold buffers then filled the rows beside the SRAMs to over
-95% in places and spilled north through the channels, and detailed routing
-did not converge (run R08). The band is now 55 um, which the empty strip
-north of the tiles gives at no cost, so that strip is about 68 um tall and
-holds only the power grid. A narrower top would need the SRAM pairs stacked
-in each column, which is a change of the architecture.
+The tile's core is 46.98 um wide (the tile less its own margins) and 105
+rows of 0.27 um tall, which holds 771.5 um2 at 58%, so the tile is
+48.1 x 29.43 um (1,415.6 um2, against the ceiling of 1,440 um2).
+
+The top's width is set by what it holds. Each SRAM pair with its slice is
+48.04 um wide (2 x 16.72 + 14.6 um), and run R12 found the slices less than
+5% full, so the slice is kept. Eight pairs at the tile pitch of 49.968 um
+span 7 x 49.968 + 48.04 = 397.82 um. The outer SRAMs' 2 um halos and the
+1.08 um core margins must lie inside the die, which gives 403.98 um, and the
+die is 404.2 um wide so that the tile row, snapped to the M5 grid, still
+leaves both outer halos inside the core. The 3:1 outline gives
+134.733 um, and the die is 54,459 um2 against the ceiling of 55,000 um2.
+The tile row stands at the top of the core (y = 104.064 um) and the band is
+what is left below its 2 um halo, 102.06 um. The first outline, 464.8 x
+154.9 um, had been sized for the planned 112 um tile, and its 68 um strip
+north of the tiles held only the grid while the band below them was crowded
+(runs R08 to R12).
 
 8.2 Boundary timing
 -------------------
@@ -445,8 +454,9 @@ mean clock arrival at the port registers. Port registers must lie within
 30 ps of that mean, so the top clock tree is balanced over the whole width.
 
 The tile's budget at its boundary is derived from the top floorplan. A port
-register in the band is about 60 um from the tile's south pins, which costs
-about 80 ps of wire and one buffer at SS. The tile's inputs go straight into
+register along the south pins is about 95 um from the tile's south pins,
+which a buffered wire crosses in well under the 500 ps that the top keeps for
+each crossing (below). The tile's inputs go straight into
 flops and its outputs come straight from flops, so the tile gets an input
 and an output delay of 376 ps (40% of the period) on every data port, which
 leaves the top at least 500 ps for each crossing of the boundary. The tile's

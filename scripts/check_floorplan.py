@@ -24,8 +24,11 @@ CHANNEL_MAX_UM = 10.0
 ASPECT = 3.0
 ASPECT_TOLERANCE = 0.01
 SLICE_TOLERANCE_UM = 0.1
-BAND_TOLERANCE_UM = 0.2
+# The tile row is snapped down to a 0.192 um grid below the core top.
+TILE_ROW_TOLERANCE_UM = 0.192
 TILE_COLUMNS = 8
+# Core margin of both levels' floorplans
+CORE_MARGIN_UM = 1.08
 
 TILE_SOUTH_PREFIXES = ("clk", "rst", "scan_en", "in_", "label_", "llr_")
 TILE_MIDDLE_PINS = re.compile(r"^(clk|rst|scan_en|in_valid|in_format|in_scale\[\d+\])$")
@@ -176,9 +179,9 @@ def check_tile_row(context, failures):
             failures.add("tile_row", f"{inst.getName()} is {inst.getOrient()}, not R0")
         if box.yMin() != boxes[0].yMin():
             failures.add("tile_row", f"{inst.getName()} is off the row at y {microns(block, box.yMin()):.3f} um")
-        band = float(context["top_settings"].get("band_height", "nan")) + float(context["top_settings"].get("tile_halo_bottom", "nan"))
-        if not abs(microns(block, box.yMin() - die.yMin()) - band) <= BAND_TOLERANCE_UM:
-            failures.add("tile_row", f"{inst.getName()} does not stand on the band (y {microns(block, box.yMin()):.3f} um, band and halo {band:.3f} um)")
+        core_top = block.getCoreArea().yMax()
+        if not 0 <= microns(block, core_top - box.yMax()) <= TILE_ROW_TOLERANCE_UM:
+            failures.add("tile_row", f"{inst.getName()} does not stand at the top of the core (top {microns(block, box.yMax()):.3f} um, core top {microns(block, core_top):.3f} um)")
         centre = (box.xMin() + box.xMax()) / 2
         if not index * column_width <= centre - die.xMin() < (index + 1) * column_width:
             failures.add("tile_row", f"{inst.getName()} is not over its own eighth of the south edge")
@@ -272,6 +275,21 @@ def check_outline(context, failures):
     context["figures"]["top_aspect"] = aspect
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         failures.add("outline", f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um is {aspect:.3f}:1, not {ASPECT:.0f}:1 with the long side south")
+    # Every tile and SRAM lies inside the core, the SRAMs with their halos,
+    # so a die too narrow for the eight columns fails here.
+    core = block.getCoreArea()
+    halo_um = float(context["top_settings"].get("sram_halo", "nan"))
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = inst.getBBox()
+        reach = 0 if inst.getMaster().getName() == "dmap_tile" else round(halo_um * block.getDbUnitsPerMicron())
+        margin = round(CORE_MARGIN_UM * block.getDbUnitsPerMicron())
+        low_x, high_x = max(core.xMin(), die.xMin() + margin), min(core.xMax(), die.xMax() - margin)
+        low_y, high_y = max(core.yMin(), die.yMin() + margin), min(core.yMax(), die.yMax() - margin)
+        if not (box.xMin() - reach >= low_x and box.xMax() + reach <= high_x
+                and box.yMin() >= low_y and box.yMax() <= high_y):
+            failures.add("outline", f"{inst.getName()} ({microns(block, box.xMin() - reach):.3f} to {microns(block, box.xMax() + reach):.3f} um with its halo) is not inside the core ({microns(block, low_x):.3f} to {microns(block, high_x):.3f} um)")
 
 
 # ============================================================================

@@ -11,12 +11,12 @@ import sys
 # Outline
 # ----------------------------------------------------------------------------
 
+# The die width is set by the eight SRAM columns (flow/dmap_top/setup.tcl,
+# die_width), and each column's pins take its own eighth of the south edge.
 COLUMNS = 8
-TILE_WIDTH = 48.1
-CHANNEL = 10.0
-COLUMN_PITCH = TILE_WIDTH + CHANNEL
-DIE_WIDTH = round(COLUMNS * COLUMN_PITCH, 3)
+DIE_WIDTH = 404.2
 DIE_HEIGHT = round(DIE_WIDTH / 3.0, 3)
+COLUMN_PITCH = DIE_WIDTH / COLUMNS
 
 GROUPS = 16
 SYMBOL_BITS = 24
@@ -35,8 +35,9 @@ EAST_PINS = (["ring_out_valid"]
              + [f"ring_out_data[{bit}]" for bit in range(32)]
              + [f"scan_out[{bit}]" for bit in range(9)])
 
-# West and east pins run south from 34 um, which lies in the band for any tile up to 117 um tall.
-SIDE_TOP = 34.0
+# West and east pins run south from 70 um, in the band above the SRAM pairs
+# (which end at 31.6 um with their halo) and below the tile row.
+SIDE_TOP = 70.0
 SIDE_PITCH = 0.576
 
 # ----------------------------------------------------------------------------

@@ -21,3 +21,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 58% utilization of the synthesized tile with every
+# flop counted as a scan flop (771.5 um2 of cells), plus the core margin and
+# row snapping; any aspect ratio
+[[goal]]
+figure = "die_area_um2"
+max = 1440.0

@@ -88,3 +88,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 16.0
+
+# outline at RTL freeze: 3:1, set by eight SRAM columns (a pair with its
+# slice is 48.04 um) at about 50 um pitch plus the core margins and the
+# halos of the outer SRAMs, which gives about 404 x 135 um; the tile row
+# fits above with channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 55000.0

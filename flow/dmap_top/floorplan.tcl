@@ -28,9 +28,9 @@ proc instances_of {master_name} {
 # Outline
 # ============================================================================
 
-# The die is eight columns of a 48.1 um tile and a 10 um channel (464.8 um),
-# so every column stands over its own eighth of the south edge and holds its
-# SRAM pair. The 3:1 outline sets the height (154.933 um).
+# The die width comes from the SRAM columns (setup.tcl) and the 3:1 outline
+# sets the height. The tile keeps its 48.1 um width; its row is checked
+# below, once every tile and SRAM is placed, to lie inside the core.
 set tile_master [[ord::get_db] findMaster dmap_tile]
 if {$tile_master eq "NULL"} {
   error "floorplan: no dmap_tile master; the tile views are missing"
@@ -41,8 +41,6 @@ if {abs($tile_width - $tile_column_width) > 0.001} {
   error "floorplan: dmap_tile is $tile_width um wide, the column plan needs $tile_column_width um"
 }
 
-set column_pitch [expr {$tile_column_width + $tile_channel}]
-set die_width    [expr {round($tile_columns * $column_pitch * 1000) / 1000.0}]
 set die_height   [expr {round($die_width / 3.0 * 1000) / 1000.0}]
 
 # Four rows of margin keep the rows clear of the pins.
@@ -104,25 +102,20 @@ if {[llength $tiles] != $tile_columns} {
   error "floorplan: [llength $tiles] dmap_tile instances, expected $tile_columns"
 }
 
-# Tiles step by a whole number of M5 tracks so that their pins stay on the top's
-# tracks, which makes each channel a hair under the planned 10 um. Vertically
-# they sit on a common multiple of the M4 and M6 pitches.
+# Tiles step by a whole number of M5 tracks so that their pins stay on the
+# top's tracks. Vertically they sit on a common multiple of the M4 and M6
+# pitches, at the top of the core.
 set tile_grid_x  0.048
 set tile_grid_y  0.192
 set tile_pitch [snap_down $column_pitch $tile_grid_x]
 set row_width  [expr {($tile_columns - 1) * $tile_pitch + $tile_width}]
 set tile_left  [snap_down [expr {($die_width - $row_width) / 2.0}] $tile_grid_x]
 
-# The tile row stands directly on the band, to keep the label loop from the
-# south pins to the tiles and back short. The outline is taller than the band
-# and the tiles need, so the strip north of the tiles holds only the grid.
-set tile_y     [snap_down [expr {$band_height + $tile_halo_bottom}] $tile_grid_y]
+# The band is what the die leaves below the tile row and its halo.
+set tile_y     [snap_down [expr {$core_top - $tile_height}] $tile_grid_y]
 set band_top   [expr {$tile_y - $tile_halo_bottom}]
-if {$tile_y + $tile_height > $core_top} {
-  error "floorplan: a $tile_height um tile does not fit above a $band_height um band"
-}
-puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, channel %.3f um, band %.3f um" \
-  $die_width $die_height $tile_width $tile_height [expr {$tile_pitch - $tile_width}] $band_top]
+puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um at y %.3f, channel %.3f um, band %.3f um" \
+  $die_width $die_height $tile_width $tile_height $tile_y [expr {$tile_pitch - $tile_width}] $band_top]
 
 set tile_x {}
 foreach entry $tiles {
@@ -160,13 +153,16 @@ if {[array size sram] != 2 * $tile_columns} {
 }
 
 # A is mirrored and B upright, so that both pin edges face the slice between
-# them. place_macro puts their M4 pins on the M4 tracks. The pairs sit at
-# mid-band, with the port registers in the rows below and the gearboxes and
-# ring nodes in the rows above.
+# them. place_macro puts their M4 pins on the M4 tracks. The pairs stand low
+# in the band, with the port registers in the rows below and the gearboxes,
+# packer and ring nodes in the rows above.
 set sram_master [[ord::get_db] findMaster fakeram7_128x64]
 set sram_width  [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set sram_y      [snap_down [expr {($band_top - $sram_height) / 2.0}] 0.048]
+set sram_y      [snap_down $sram_y 0.048]
+if {$sram_y + $sram_height + $sram_halo > $band_top} {
+  error "floorplan: SRAMs at y $sram_y um do not fit below the band top at $band_top um"
+}
 
 for {set column 0} {$column < $tile_columns} {incr column} {
   set centre [expr {[lindex $tile_x $column] + $tile_width / 2.0}]
@@ -174,6 +170,24 @@ for {set column 0} {$column < $tile_columns} {incr column} {
   set b_x [expr {$centre + $slice_width / 2.0}]
   place_macro -macro_name [$sram($column,a) getName] -location [list $a_x $sram_y] -orientation MY
   place_macro -macro_name [$sram($column,b) getName] -location [list $b_x $sram_y] -orientation R0
+}
+
+# Every tile and SRAM, with its halo, lies inside the core.
+set core_box [$block getCoreArea]
+foreach inst [concat [instances_of dmap_tile] [instances_of fakeram7_128x64]] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "dmap_tile"} {
+    set reach_x 0.0
+  } else {
+    set reach_x $sram_halo
+  }
+  set reach [expr {round($reach_x * $dbu)}]
+  if {[$box xMin] - $reach < [$core_box xMin] || [$box xMax] + $reach > [$core_box xMax]
+      || [$box yMin] < [$core_box yMin] || [$box yMax] > [$core_box yMax]} {
+    error [format "floorplan: %s (%.3f to %.3f um, halo %.1f um) is not inside the core (%.3f to %.3f um)" \
+      [$inst getName] [microns [$box xMin]] [microns [$box xMax]] $reach_x \
+      [microns [$core_box xMin]] [microns [$core_box xMax]]]
+  }
 }
 
 # ============================================================================

@@ -35,9 +35,24 @@ foreach corner {ss tt ff} {
 set pin_order          flow/dmap_top/pin_order.csv
 set tile_columns       8
 set tile_column_width  48.1
-set tile_channel       10.0
+
+# Outline (specification, sections 7.1 and 8.1). The eight SRAM columns, each
+# a pair with its slice (48.04 um), stand at a pitch of about 50 um, which the
+# floorplan snaps to the M5 tracks (49.968 um). Seven pitches, one pair, the
+# outer SRAMs' 2 um halos and the 1.08 um core margins give 403.98 um; 404.2
+# leaves the outer halos 0.07 um inside the core on each side after the tile
+# row is put on the M5 grid. The 3:1 outline gives the height.
+set column_pitch       50.0
+set die_width          404.2
 set tile_halo_bottom   2.0
-set band_height        55.0
+
+# The tile row stands at the top of the core, and the band below it holds the
+# top logic and the SRAM pairs; its height is what the die leaves. The pairs
+# stand low in the band, 10 um above the die edge, which leaves about 7 um of
+# rows for the port registers along the south pins and the rest of the band
+# for the gearboxes, packer and ring between the SRAM tops and the tile pins
+# (run R13 set them at 6 um on the old outline: worst bin 73% against 89%).
+set sram_y             10.0
 
 # Placement. The top's cells fill about a third of the band's free area, but
 # the first routes (R08, R09) failed in bins packed to 90-100% once the tree
