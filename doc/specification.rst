@@ -175,6 +175,15 @@ and ``llr_data[32k+31:32k]`` only carries the stream of position *k*. A
 partial slice waits for the next word and is never padded, because padding
 would shift the FEC's LLR stream.
 
+The eight tiles take the same valid, format and reset in every cycle, so
+their ``llr_valid``, ``llr_format`` and ``label_valid`` outputs are equal.
+Each gearbox takes the valid and format of its own tile (positions 2t and
+2t+1 from tile t), and each column's label gate takes its own tile's
+``label_valid``, so no enable runs across the band from a single tile. The
+``label_valid`` port register takes tile 4's, beside the middle pins. Run R12 had one tile drive all 48 gearbox gate enables and
+missed setup by 35.2 ps at the gates of positions 13 to 15, about 350 um
+away.
+
 5.2 FIFO
 --------
 

@@ -6,7 +6,7 @@ module dmap_label_port (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-  input  logic         tile_label_valid,
+  input  logic [7:0]   tile_label_valid,
   input  logic [127:0] tile_label_data,
   output logic         label_valid,
   output logic [127:0] label_data
@@ -16,20 +16,21 @@ module dmap_label_port (
     if (rst) begin
       label_valid <= 1'b0;
     end else begin
-      label_valid <= tile_label_valid;
+      label_valid <= tile_label_valid[4];
     end
   end
 
+  // The tiles run in lockstep, so every tile's label_valid is the same. The
+  // valid pin takes the tile beside it and each column's gate its own tile,
+  // which keeps every enable inside its column.
   // The tiles take reset one cycle after the core, so labels can still
   // arrive while rst is high. They must not replace the labels on the port.
-  logic load;
-
-  assign load = tile_label_valid & ~rst;
-
-  // One gate per tile column keeps each gated clock beside its pins
   for (genvar column = 0; column < 8; column++) begin : g_column
+    logic        load;
     logic        data_clock;
     logic [15:0] labels;
+
+    assign load = tile_label_valid[column] & ~rst;
 
     dmap_clock_gate u_gate (
       .clk         (clk),

@@ -6,8 +6,8 @@ module dmap_packer (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-  input  logic         llr_in_valid,
-  input  logic         llr_in_format,
+  input  logic [7:0]   llr_in_valid,
+  input  logic [7:0]   llr_in_format,
   input  logic [511:0] llr_in_data,
   input  logic         llr_gap,
   output logic         llr_valid,
@@ -28,13 +28,15 @@ module dmap_packer (
   logic [511:0] slice;
   logic         set_valid;
 
+  // The tiles run in lockstep, so each position takes the valid and format
+  // of its own tile, and no enable crosses the band from one tile.
   for (genvar position = 0; position < 16; position++) begin : g_position
     dmap_gearbox u_gearbox (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
-      .in_valid  (llr_in_valid),
-      .in_format (llr_in_format),
+      .in_valid  (llr_in_valid[position / 2]),
+      .in_format (llr_in_format[position / 2]),
       .in_data   (llr_in_data[32*position+31:32*position]),
       .out_valid (slice_valid[position]),
       .out_data  (slice[32*position+31:32*position])

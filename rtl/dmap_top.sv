@@ -87,10 +87,10 @@ module dmap_top (
   // Every tile registers rst once inside, so rst goes to the tiles directly
   // to keep the first accepted word at E5.
   logic [63:0]  scales;
-  logic         tile_label_valid;
+  logic [7:0]   tile_label_valid;
   logic [127:0] tile_label_data;
-  logic         llr_in_valid;
-  logic         llr_in_format;
+  logic [7:0]   llr_in_valid;
+  logic [7:0]   llr_in_format;
   logic [511:0] llr_in_data;
 
   dmap_tile u_tile_0 (
@@ -103,10 +103,10 @@ module dmap_top (
     .in_format   (word_format),
     .in_scale    (scales[7:0]),
     .in_sym      (word_data[47:0]),
-    .label_valid (tile_label_valid),
+    .label_valid (tile_label_valid[0]),
     .label_data  (tile_label_data[15:0]),
-    .llr_valid   (llr_in_valid),
-    .llr_format  (llr_in_format),
+    .llr_valid   (llr_in_valid[0]),
+    .llr_format  (llr_in_format[0]),
     .llr_data    (llr_in_data[63:0])
   );
 
@@ -120,10 +120,10 @@ module dmap_top (
     .in_format   (word_format),
     .in_scale    (scales[15:8]),
     .in_sym      (word_data[95:48]),
-    .label_valid (),
+    .label_valid (tile_label_valid[1]),
     .label_data  (tile_label_data[31:16]),
-    .llr_valid   (),
-    .llr_format  (),
+    .llr_valid   (llr_in_valid[1]),
+    .llr_format  (llr_in_format[1]),
     .llr_data    (llr_in_data[127:64])
   );
 
@@ -137,10 +137,10 @@ module dmap_top (
     .in_format   (word_format),
     .in_scale    (scales[23:16]),
     .in_sym      (word_data[143:96]),
-    .label_valid (),
+    .label_valid (tile_label_valid[2]),
     .label_data  (tile_label_data[47:32]),
-    .llr_valid   (),
-    .llr_format  (),
+    .llr_valid   (llr_in_valid[2]),
+    .llr_format  (llr_in_format[2]),
     .llr_data    (llr_in_data[191:128])
   );
 
@@ -154,10 +154,10 @@ module dmap_top (
     .in_format   (word_format),
     .in_scale    (scales[31:24]),
     .in_sym      (word_data[191:144]),
-    .label_valid (),
+    .label_valid (tile_label_valid[3]),
     .label_data  (tile_label_data[63:48]),
-    .llr_valid   (),
-    .llr_format  (),
+    .llr_valid   (llr_in_valid[3]),
+    .llr_format  (llr_in_format[3]),
     .llr_data    (llr_in_data[255:192])
   );
 
@@ -171,10 +171,10 @@ module dmap_top (
     .in_format   (word_format),
     .in_scale    (scales[39:32]),
     .in_sym      (word_data[239:192]),
-    .label_valid (),
+    .label_valid (tile_label_valid[4]),
     .label_data  (tile_label_data[79:64]),
-    .llr_valid   (),
-    .llr_format  (),
+    .llr_valid   (llr_in_valid[4]),
+    .llr_format  (llr_in_format[4]),
     .llr_data    (llr_in_data[319:256])
   );
 
@@ -188,10 +188,10 @@ module dmap_top (
     .in_format   (word_format),
     .in_scale    (scales[47:40]),
     .in_sym      (word_data[287:240]),
-    .label_valid (),
+    .label_valid (tile_label_valid[5]),
     .label_data  (tile_label_data[95:80]),
-    .llr_valid   (),
-    .llr_format  (),
+    .llr_valid   (llr_in_valid[5]),
+    .llr_format  (llr_in_format[5]),
     .llr_data    (llr_in_data[383:320])
   );
 
@@ -205,10 +205,10 @@ module dmap_top (
     .in_format   (word_format),
     .in_scale    (scales[55:48]),
     .in_sym      (word_data[335:288]),
-    .label_valid (),
+    .label_valid (tile_label_valid[6]),
     .label_data  (tile_label_data[111:96]),
-    .llr_valid   (),
-    .llr_format  (),
+    .llr_valid   (llr_in_valid[6]),
+    .llr_format  (llr_in_format[6]),
     .llr_data    (llr_in_data[447:384])
   );
 
@@ -222,10 +222,10 @@ module dmap_top (
     .in_format   (word_format),
     .in_scale    (scales[63:56]),
     .in_sym      (word_data[383:336]),
-    .label_valid (),
+    .label_valid (tile_label_valid[7]),
     .label_data  (tile_label_data[127:112]),
-    .llr_valid   (),
-    .llr_format  (),
+    .llr_valid   (llr_in_valid[7]),
+    .llr_format  (llr_in_format[7]),
     .llr_data    (llr_in_data[511:448])
   );
 
