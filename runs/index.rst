@@ -42,3 +42,7 @@ DRC column is the router's count, and its WNS, TNS and hold are the
 sign-off's at SS (TNS from the flow's own extraction). Area is the design
 area that OpenROAD reports, which for the top includes the eight tiles and
 16 SRAMs (17,103 um2).
+
+``r12_flat_against_views`` times R12's databases flat and with the tile's
+Liberty views, and traces the difference in setup to views written
+without the tile's wires.

@@ -48,6 +48,11 @@ if {$view eq "lef"} {
   if {$stage >= 5} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+    # extract_parasitics fills the database only. The SPEF is read back so
+    # that the model's arcs and clock insertion carry the tile's wires.
+    write_spef $views/$design.$view.spef
+    read_spef $views/$design.$view.spef
   } else {
     estimate_parasitics -placement
   }
