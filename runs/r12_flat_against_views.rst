@@ -108,6 +108,15 @@ and ``u_tile_5``. Other terms remain, and the new views do not close them:
   hid this, and hold out of the tile read pessimistic.
 * Hold into the tile reads up to 10.9 ps better at FF.
 
+An SS view written with ``set_input_transition 13`` on ``clk`` (a scratch
+copy of the views script, not committed) was also tried. Setup out of the
+six tiles with a 14 ps clock then came within 1.4 ps of flat timing, and
+the worst path read -54.3 ps, but ``u_tile_4`` and ``u_tile_5`` (33 and
+37 ps of clock slew with the new views) stayed 5 to 8.5 ps optimistic.
+Setup into the tiles and hold out of them became 3 to 4 ps more optimistic.
+One slew cannot serve all eight tiles, so the top's tree should deliver
+the same slew to every tile pin first. FF and TT were not tried.
+
 Until these are closed, flat timing (``scripts/flat_timing.sh``) is the
 check for every path that crosses the tile boundary, and the top's own
 slack with the views is not.
