@@ -41,17 +41,17 @@ define refresh
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs one stage with its log in build/BLOCK/logs; $(1) block, $(2) stage
-# name, $(3) command, $(4) extra environment.
+# Runs one stage with its log in BUILD/logs; $(1) block, $(2) stage name,
+# $(3) command, $(4) extra environment, $(5) build folder if not build/BLOCK.
 define run
-	@mkdir -p build/$(1)/logs
+	@mkdir -p $(or $(5),build/$(1))/logs
 	@printf '  %-12s %-10s' $(2) $(1)
 	@start=$$(date +%s); \
-	if env BLOCK=$(1) BUILD=build/$(1) FLOW_SDC=$(FLOW_SDC) $(4) $(3) > build/$(1)/logs/$(2).log 2>&1; then \
+	if env BLOCK=$(1) BUILD=$(or $(5),build/$(1)) FLOW_SDC=$(FLOW_SDC) $(4) $(3) > $(or $(5),build/$(1))/logs/$(2).log 2>&1; then \
 	  printf ' %5d s\n' $$(( $$(date +%s) - start )); \
 	else \
-	  printf ' failed, see build/$(1)/logs/$(2).log\n'; \
-	  grep -E -A4 '^(\[ERROR|Error|ERROR)' build/$(1)/logs/$(2).log | head -20; \
+	  printf ' failed, see $(or $(5),build/$(1))/logs/$(2).log\n'; \
+	  grep -E -A4 '^(\[ERROR|Error|ERROR)' $(or $(5),build/$(1))/logs/$(2).log | head -20; \
 	  exit 1; \
 	fi
 endef
@@ -194,6 +194,54 @@ signoff-tile: final-tile
 cts-top:    $(top)/4_cts.odb
 route-top:  $(top)/5_route.odb
 final-top:  $(top)/6_final.gds
+
+# ============================================================================
+# Vt recovery ECO of the tile
+# ============================================================================
+
+.PHONY: vt-tile signoff-tile-vt
+
+tile_vt       := build/dmap_tile_vt
+tile_vt_views := $(tile_vt)/views/dmap_tile.lef $(foreach corner,ss tt ff,$(tile_vt)/views/dmap_tile_$(corner).lib)
+
+# The closed tile is taken as it stands: its stages are not targets here, so
+# the ECO never rebuilds them.
+$(tile_vt)/eco.hash: FORCE
+	$(call refresh,$(call openroad_run,dmap_tile),$(tile)/6_final.odb $(tile)/6_final.spef eco/vt_tile.tcl flow/lib/corners.tcl $(call clock_files,dmap_tile) $(call sdc_files,dmap_tile))
+
+# The finish stage takes the swapped database as its routed one
+$(tile_vt)/5_route.odb: $(tile_vt)/eco.hash
+	$(call run,dmap_tile,eco,$(call openroad,dmap_tile) eco/vt_tile.tcl,ECO_START=$(tile),$(tile_vt))
+
+$(tile_vt)/final.hash: $(tile_vt)/5_route.odb FORCE
+	$(call refresh,$(call openroad_run,dmap_tile) $(klayout_version),$(tile_vt)/5_route.odb flow/lib/finish.tcl $(call backend_files,dmap_tile))
+
+$(tile_vt)/6_final.odb: $(tile_vt)/final.hash
+	$(call run,dmap_tile,final,$(call openroad,dmap_tile) flow/lib/finish.tcl,,$(tile_vt))
+
+$(tile_vt)/6_final.def $(tile_vt)/6_final.gds $(tile_vt)/6_final.v $(tile_vt)/6_final.spef: $(tile_vt)/6_final.odb
+
+$(tile_vt)/views.hash: $(tile_vt)/6_final.odb FORCE
+	$(call refresh,$(call openroad_run,dmap_tile),$(tile_vt)/6_final.odb flow/lib/views.tcl $(call setup_files,dmap_tile) $(call sdc_files,dmap_tile))
+
+$(tile_vt)/views/dmap_tile.lef: $(tile_vt)/views.hash
+	$(call run,dmap_tile,views_lef,$(call openroad,dmap_tile) flow/lib/views.tcl,VIEW=lef VIEW_SOURCE=$(tile_vt)/6_final.odb,$(tile_vt))
+
+$(tile_vt)/views/dmap_tile_%.lib: $(tile_vt)/views.hash
+	$(call run,dmap_tile,views_$*,$(call openroad,dmap_tile) flow/lib/views.tcl,VIEW=$* VIEW_SOURCE=$(tile_vt)/6_final.odb,$(tile_vt))
+
+# The ECO must refuse a start whose setup is short of its margin
+vt-tile: $(tile_vt)/6_final.gds $(tile_vt_views)
+	@cat $(tile_vt)/reports/eco_vt.rpt
+	@openroad -python -exit scripts/vt_mix.py $(tile)/6_final.odb $(tile_vt)/6_final.odb 2>/dev/null | grep '^vt_mix'
+	@mkdir -p build/ci/vt_eco
+	@if env BLOCK=dmap_tile BUILD=build/ci/vt_eco FLOW_SDC=tests/cases/vt_eco/setup_short.sdc ECO_START=$(tile) \
+	  openroad -exit -no_init -threads 1 eco/vt_tile.tcl > build/ci/vt_eco/eco.log 2>&1; then \
+	  echo "vt_eco: tests/cases/vt_eco/setup_short.sdc was accepted"; exit 1; fi
+	@grep -h -o 'the closed tile already breaks.*' build/ci/vt_eco/eco.log | sed 's/^/vt_eco: bad case refused: /' | grep .
+
+signoff-tile-vt: vt-tile
+	signoff run signoff/dmap_tile_vt.toml -j 4 --out build/signoff/dmap_tile_vt
 
 # ============================================================================
 # Hand-off views of dmap_top

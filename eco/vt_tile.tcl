@@ -1,0 +1,322 @@
+# ============================================================================
+# vt_tile.tcl : Vt recovery ECO on the closed tile
+# ============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/$block/clock.tcl
+
+# ============================================================================
+# Closed tile
+# ============================================================================
+
+# A Vt swap keeps every wire and pin shape, so the closed tile's extraction
+# holds for every round. It equals sign-off's own extraction line for line.
+set closed $::env(ECO_START)
+load_corners $closed/6_final.odb 1
+foreach corner {slow fast} {
+  read_spef -corner $corner $closed/6_final.spef
+}
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+# Flavours from the lowest leakage up (BUFx2 at TT: 139, 1,365, 13,667 pW)
+set flavours        {RVT LVT SLVT}
+array set flavour_of {R RVT L LVT SL SLVT}
+
+# A data cell joins the first round's batch only with this much setup slack
+# above the margin. Cells nearer the margin are tried one at a time.
+set batch_guard     30
+
+# The top is timed and its tree balanced against the tile's views, whose arcs
+# hold the tile's insertion delay. A clock cell therefore moves only if no
+# register's clock arrival moves by more than this, at SS or FF.
+set arrival_budget  2.0
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+proc flavour {inst} {
+  regexp {_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> tag
+  return $::flavour_of($tag)
+}
+
+# The same cell in another flavour, or "" where the kit has none
+proc master_in {inst vt} {
+  regsub {_ASAP7_75t_\w+$} [get_property $inst ref_name] _ASAP7_75t_$::vt_lef_tag($vt) name
+  if {![llength [get_lib_cells -quiet */$name]]} {
+    return ""
+  }
+  return $name
+}
+
+proc set_flavour {inst vt} {
+  replace_cell $inst [master_in $inst $vt]
+}
+
+# Buffers, inverters and gates on the tree, and its dummy loads
+proc clock_cell {inst} {
+  set on_clock 0
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isOutputSignal] && [$net getSigType] ne "CLOCK"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  return $on_clock
+}
+
+proc drives_nothing {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc cell_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc arrivals {} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    lappend times [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+  }
+  return $times
+}
+
+proc arrival_move {} {
+  set worst 0.0
+  foreach now [arrivals] then $::start_arrivals {
+    set worst [expr {max($worst, abs($now - $then))}]
+  }
+  return $worst
+}
+
+# A swap leaves fanout as it was, so only slew and load are counted
+proc electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# The first bound that the current flavours break, or ""
+proc violation {clock} {
+  if {$clock} {
+    set move [arrival_move]
+    if {$move > $::arrival_budget} {
+      return [format "clock arrival moved (%.1f ps)" $move]
+    }
+  }
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -max -scene $corner]
+    if {$setup < $::setup_margin} {
+      return [format "setup at %s (%.1f ps)" $corner $setup]
+    }
+    set hold [sta::worst_slack -min -scene $corner]
+    if {$hold < $::hold_floor($corner)} {
+      return [format "hold at %s (%.1f ps)" $corner $hold]
+    }
+  }
+  if {[electrical_violations] > $::start_electrical} {
+    return "slew or capacitance"
+  }
+  return ""
+}
+
+proc leakage {} {
+  lindex [sta::design_power [sta::find_scene slow]] 2
+}
+
+# Moves and reasons of one round
+proc note {round direction from to reason} {
+  set key [list $round $direction $from $to $reason]
+  if {![info exists ::moves($key)]} {
+    set ::moves($key) 0
+    lappend ::move_keys $key
+  }
+  incr ::moves($key)
+}
+
+# Each cell alone to the lowest flavour that keeps every bound, trying the
+# lowest first. A trial that breaks a bound is moved back at once.
+proc single_round {round cells clock} {
+  foreach inst $cells {
+    set from [flavour $inst]
+    foreach vt $::flavours {
+      if {$vt eq $from} break
+      if {[master_in $inst $vt] eq ""} continue
+      set_flavour $inst $vt
+      set reason [violation $clock]
+      if {$reason eq ""} {
+        note $round down $from $vt "bounds kept"
+        break
+      }
+      set_flavour $inst $from
+      puts "round $round: [get_full_name $inst] $from to $vt moved back, $reason"
+      regsub { \(.*\)$} $reason {} kind
+      note $round up $vt $from "moved back, $kind"
+    }
+  }
+}
+
+# The whole batch to the lowest flavour at once. If it breaks a bound, it is
+# moved back and its cells are tried alone.
+proc batch_round {round cells clock} {
+  set lowest [lindex $::flavours 0]
+  set moved {}
+  foreach inst $cells {
+    if {[master_in $inst $lowest] eq ""} continue
+    lappend moved $inst [flavour $inst]
+    set_flavour $inst $lowest
+  }
+  set reason [violation $clock]
+  if {$reason eq ""} {
+    foreach {inst from} $moved {
+      note $round down $from $lowest "batch kept every bound"
+    }
+    return
+  }
+  puts "round $round: batch broke $reason, each cell is tried alone"
+  foreach {inst from} $moved {
+    set_flavour $inst $from
+  }
+  single_round $round [dict keys $moved] $clock
+}
+
+# Timed cells above the lowest flavour, on the tree or off it
+proc candidates {clock} {
+  set lowest [lindex $::flavours 0]
+  set found {}
+  foreach inst [get_cells *] {
+    set name [get_property $inst ref_name]
+    if {![regexp {_ASAP7_75t_} $name] || ![llength [get_lib_cells -quiet */$name]]} continue
+    if {[flavour $inst] eq $lowest || [clock_cell $inst] != $clock} continue
+    lappend found $inst
+  }
+  return $found
+}
+
+proc by_slack {cells} {
+  set pairs {}
+  foreach inst $cells {
+    lappend pairs [list $inst [cell_slack $inst]]
+  }
+  set sorted {}
+  foreach pair [lsort -real -decreasing -index 1 $pairs] {
+    lappend sorted [lindex $pair 0]
+  }
+  return $sorted
+}
+
+proc vt_counts {} {
+  array set count {RVT 0 LVT 0 SLVT 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> tag]} {
+      incr count($::flavour_of($tag))
+    }
+  }
+  return [list $count(RVT) $count(LVT) $count(SLVT)]
+}
+
+# ============================================================================
+# Start
+# ============================================================================
+
+set start_arrivals   [arrivals]
+set start_electrical [electrical_violations]
+
+# Hold keeps the flow's margin, or the closed tile's own figure where that
+# is lower (13.4 ps at FF). Setup must start with its margin.
+foreach corner {slow fast} {
+  set hold_floor($corner) [expr {min($hold_margin, [sta::worst_slack -min -scene $corner])}]
+}
+set reason [violation 0]
+if {$reason ne ""} {
+  error "the closed tile already breaks $reason, so it is not closed for this ECO"
+}
+
+set move_keys {}
+set leakage_at(start) [leakage]
+set counts_at(start)  [vt_counts]
+report_corners eco_vt_start
+
+# ============================================================================
+# Rounds
+# ============================================================================
+
+# 1: data cells with ample slack, as one batch
+set data [by_slack [candidates 0]]
+set batch {}
+foreach inst $data {
+  if {[cell_slack $inst] >= $setup_margin + $batch_guard} {
+    lappend batch $inst
+  }
+}
+batch_round 1 $batch 0
+set leakage_at(1) [leakage]
+set counts_at(1)  [vt_counts]
+
+# 2: every data cell left, alone, by slack
+single_round 2 [by_slack [candidates 0]] 0
+set leakage_at(2) [leakage]
+set counts_at(2)  [vt_counts]
+
+# 3: dummy loads on the tree, whose outputs drive nothing
+set loads {}
+set tree {}
+foreach inst [candidates 1] {
+  if {[drives_nothing $inst]} {
+    lappend loads $inst
+  } else {
+    lappend tree $inst
+  }
+}
+batch_round 3 $loads 1
+set leakage_at(3) [leakage]
+set counts_at(3)  [vt_counts]
+
+# 4: buffers and gates of the tree, alone
+single_round 4 [by_slack $tree] 1
+set leakage_at(4) [leakage]
+set counts_at(4)  [vt_counts]
+
+# ============================================================================
+# Checks and output
+# ============================================================================
+
+set reason [violation 1]
+if {$reason ne ""} {
+  error "the ECO ends with $reason"
+}
+
+utl::teeFileBegin $reports/eco_vt.rpt
+puts [format "%-6s %-5s %-5s %-5s %6s  %s" round move from to cells reason]
+foreach key $move_keys {
+  lassign $key round direction from to reason
+  puts [format "%-6s %-5s %-5s %-5s %6d  %s" $round $direction $from $to $moves($key) $reason]
+}
+puts ""
+puts [format "%-6s %14s %8s %8s %8s" after "leakage SS uW" RVT LVT SLVT]
+foreach stage {start 1 2 3 4} {
+  puts [format "%-6s %14.3f %8d %8d %8d" $stage [expr {$leakage_at($stage) * 1e6}] {*}$counts_at($stage)]
+}
+puts [format "largest clock arrival move %.2f ps" [arrival_move]]
+utl::teeFileEnd
+
+report_corners eco_vt
+write_stage $build/5_route.odb
