@@ -13,3 +13,18 @@ dmap_tile,setup_slack_ns,0.09276
 dmap_tile,synth_cells,5673
 dmap_tile,timed_endpoints,3292
 dmap_tile,wire_length_um,18151.3
+dmap_tile_vt,bench_cycles,2651
+dmap_tile_vt,bench_symbols_per_cycle,16
+dmap_tile_vt,cell_area_um2,841.703
+dmap_tile_vt,core_area_um2,1331.88
+dmap_tile_vt,die_area_um2,1415.58
+dmap_tile_vt,excepted_endpoints,0
+dmap_tile_vt,exceptions,2
+dmap_tile_vt,hold_slack_ns,0.013395
+dmap_tile_vt,leakage_kept,0.679905
+dmap_tile_vt,period_ns,0.941
+dmap_tile_vt,power_mw,3.36238
+dmap_tile_vt,setup_slack_ns,0.061876
+dmap_tile_vt,synth_cells,5673
+dmap_tile_vt,timed_endpoints,3292
+dmap_tile_vt,wire_length_um,18151.3
