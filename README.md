@@ -35,8 +35,10 @@ scan shift, label latency, reset, Vt mix and layout targets pass; flat timing
 fails with the top's own setup and hold misses (-55.7 ps and -15.8 ps). A
 probe with the SRAM pairs set low in the band (run R13) eased that strip
 through the clock tree (worst bin 85% instead of 93%) and is the next
-floorplan to route. The Vt recovery ECO has not
-been made. The RTL is frozen (specification, section 9.2). The
+floorplan to route. The tile's Vt recovery ECO (run R16) moved 278 cells to
+RVT on the closed database and gives `SIGNOFF PASS`, with TT leakage down
+from 1.518 to 1.032 uW. The top's ECO has not been made, and the top still
+reads the closed tile's views. The RTL is frozen (specification, section 9.2). The
 table compares the specification's targets with what has been measured so
 far.
 
@@ -63,7 +65,7 @@ far.
 | Channels between tiles | at most 10 um | 9.98 um | R04 |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
 | Top static IR drop | 2.0% | 1.60% (11.2 mV) | R12 |
-| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | before the ECO: tile RVT 95.3%, SLVT 0.2%; top RVT 82.5%, SLVT 0.4% | R12, `scripts/vt_mix.py` |
+| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top before its ECO RVT 82.5%, SLVT 0.4% | R16, R12, `scripts/vt_mix.py` |
 | Tile cells | 24,000 planned | 5,673 (plan corrected) | R01 |
 
 ## Layout of the repository
@@ -77,6 +79,7 @@ far.
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library (`flow/lib`) and each level's setup and floorplan |
+| `eco/` | ECOs made on a closed database |
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | CI steps, floorplan checker, pin order, pin access, layout picture |
 | `runs/` | run table and records |
@@ -121,7 +124,8 @@ Liberty at SS and FF (one corner a session, from constraints without a
 driving cell), netlist, SPEF, both SDC files and the pin-order file.
 
 Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
-`make views-tile`, `make place-top`, `make groute-top`, `make cts-top`,
+`make views-tile`, `make vt-tile` (the tile's Vt recovery ECO into
+`build/dmap_tile_vt/`), `make signoff-tile-vt`, `make place-top`, `make groute-top`, `make cts-top`,
 `make route-top`, `make final-top`. Each block runs at a fixed thread count
 (tile 4, top 8), so a rebuild repeats exactly. `build/` may be a link to a
 cache folder; every result is rebuilt from committed files.
