@@ -24,7 +24,7 @@ R06   dmap_top     (working)  clock tree   +11.9      0              +3.8       
 R07   dmap_top     5c66ca2    clock tree   -2.5       -2.5           +4.8                     22,849       r07_top_clock_balance
 R08   dmap_top     5c66ca2    detailed rte +12.5      0              -8.5       0      25,096 22,849       r08_top_route_band
 R09   dmap_top     (working)  detailed rte +11.3      0              -8.3       0      18,265 22,743       r09_top_band_55
-R10   dmap_top     (scratch)  placement    +147.7     0              -132.1            21,466       r10_top_padding_probe
+R10   dmap_top     (scratch)  placement    +147.7     0              -132.1                   21,466       r10_top_padding_probe
 R11   dmap_top     346ab5b    detailed rte +10.3      0              +4.5       0      2,712  22,578       r11_top_route_density
 R12   dmap_top     f34560f    sign-off     -35.2      -78.1          -15.8      0      16,327 22,608       r12_top_signoff
 R12   dmap_tile    f34560f    sign-off     +92.8      0              +13.4      0      0      841.7        r12_top_signoff
