@@ -18,11 +18,10 @@ set hold_margin      10
 # buffers, so fewer cells crowd the scan hops and port registers.
 set hold_cells       {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
-# The router stops after this many iterations, so that a route that does not
-# converge still ends with its violations written out. In run R11 the first
-# three iterations took 38, 42 and 30 minutes on 8 threads and left 16,294,
-# 3,401 and 2,712 violations, so this pass stops after the first.
-set route_iterations 0
+# Fill goes in after detailed routing. The band is 40% full, so ahead of the
+# route 125,438 fill cells put 1.37 million M1 shapes into the router's
+# region query (run R15).
+set fill_after_route 1
 
 # SRAM clock branch, advance and allowance for its buffer and wire in ps
 set sram_master      fakeram7_128x64

@@ -264,7 +264,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.0
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails overlap along every row, and a full via array there
+# gave 3.35 million V1 cuts, two thirds of the router's shapes (run R15).
+# A cut every 0.54 um (ten sites) still joins every cell to both rails.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default V6 arrays break the via spacing rule, and default V8 arrays the deck.

@@ -45,21 +45,27 @@ estimate_parasitics -global_routing
 # Fill
 # ============================================================================
 
-# The decap cells carry M1 inside, so every gap is filled ahead of detailed
-# routing and the router keeps its vias clear of them. Fill must match the Vt
-# implant of its neighbours, so every flavour is offered.
+# Fill must match the Vt implant of its neighbours, so every flavour is
+# offered. Decap cells carry M1 inside, which signals never use (M2 and up).
 set fill_cells {}
 foreach vt $vt_list {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt_lef_tag($vt)
   }
 }
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
 
-# The filled database and its guides let a detailed route or an ECO start
-# again from here.
+# A block fills ahead of detailed routing unless it sets fill_after_route.
+# On a sparse block the fill and its M1 shapes would fill the router's
+# region query.
+set fill_late [expr {[info exists fill_after_route] && $fill_after_route}]
+if {!$fill_late} {
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+}
+
+# The database and its guides let a detailed route or an ECO start again
+# from here.
 write_guides $build/5_1_fill.guide
 write_stage $build/5_1_fill.odb
 
@@ -74,6 +80,12 @@ if {[info exists route_iterations]} {
   lappend route_args -droute_end_iter $route_iterations
 }
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -drc_report_iter_step 1 {*}$route_args
+
+if {$fill_late} {
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+}
 
 # ASAP7's technology LEF has no antenna rules, so this check can only confirm
 # that none are broken.
