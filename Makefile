@@ -264,11 +264,12 @@ $(top)/views/dmap_top_%.lib: $(top)/views.hash
 # GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints and pin order
 views: $(top_views) $(top)/6_final.gds
 	@rm -rf $(handoff) && mkdir -p $(handoff)
+	scripts/handoff_sdc.sh --out $(top)/handoff_sdc
 	cp $(top)/6_final.gds $(handoff)/dmap_top.gds
 	cp $(top)/views/dmap_top.lef $(top)/views/dmap_top_ss.lib $(top)/views/dmap_top_ff.lib $(handoff)/
 	cp $(top)/6_final.v $(handoff)/dmap_top.v
 	cp $(top)/6_final.spef $(handoff)/dmap_top.spef
-	cp constraints/dmap_top.func.sdc constraints/dmap_top.shift.sdc flow/dmap_top/pin_order.csv $(handoff)/
+	cp $(top)/handoff_sdc/dmap_top.func.sdc $(top)/handoff_sdc/dmap_top.shift.sdc flow/dmap_top/pin_order.csv $(handoff)/
 	@ls -l $(handoff)
 
 # ============================================================================
