@@ -47,6 +47,7 @@ step clock_tile        clock_report dmap_tile
 step clock_top         clock_report dmap_top
 step flat_timing       scripts/flat_timing.sh
 step flat_timing_case  tests/cases/flat_timing/run_case.sh tight_clock tile
+step handoff_sdc_case  tests/cases/handoff_sdc/run_case.sh budget_changed
 step reset_x           scripts/reset_x.sh
 step reset_x_case      tests/cases/reset_x/run_case.sh
 step vt_mix            openroad -python -exit scripts/vt_mix.py build/dmap_tile/6_final.odb build/dmap_top/6_final.odb
