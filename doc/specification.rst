@@ -461,6 +461,9 @@ north of the tiles held only the grid while the band below them was crowded
 The port budgets are those of the interface specification, counted from the
 mean clock arrival at the port registers. Port registers must lie within
 30 ps of that mean, so the top clock tree is balanced over the whole width.
+In the hand-off SDC each budget counts from the clock pin of the register
+nearest its clock's mean arrival at SS (``-reference_pin``), so it follows
+that register's own arrival at every corner.
 
 The tile's budget at its boundary is derived from the top floorplan. A port
 register along the south pins is about 95 um from the tile's south pins,
@@ -514,6 +517,9 @@ Layout targets           ``scripts/check_floorplan.py`` outline, pins, layers, k
 Label latency            ``scripts/label_latency.py`` a symbol-to-label path has more than 8
                                                      registers or a port is not registered
 Clock report             ``scripts/clock_report.tcl`` (report only) insertion and port skew
+Hand-off SDC             ``scripts/handoff_sdc.sh``  a port's setup or hold slack, the worst
+                                                     slack or a ``check_setup`` count differs
+                                                     from the source SDC's at SS, TT or FF
 ======================== =========================== ===========================================
 
 The checks have known limits. The scan shift simulation has zero delay, so
@@ -530,7 +536,10 @@ target check takes a non-scan flop for a lockup when its D is driven, through
 buffers and inverters, by a scan flop and its output reaches only scan
 inputs; its bad case is a lockup-type flop on no chain, and a lockup on a
 chain in the wrong place (between two flops of opposite edges) is not
-detected.
+detected. The hand-off SDC check allows 0.1 ps for rounding and, at TT and
+FF, the difference between the clock arrivals of the SS reference register
+and of the register that the source SDC picks at that corner, so a budget
+error smaller than that difference is caught only at SS.
 
 9.2 RTL freeze
 --------------

@@ -81,7 +81,7 @@ far.
 | `flow/` | Tcl flow library (`flow/lib`) and each level's setup and floorplan |
 | `eco/` | ECOs made on a closed database |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | CI steps, floorplan checker, pin order, pin access, layout picture |
+| `scripts/` | CI steps, floorplan checker, pin order, pin access, layout picture, hand-off SDC |
 | `runs/` | run table and records |
 | `tests/cases/` | test inputs written for the project |
 
@@ -121,7 +121,10 @@ outside CI; its logs are in `build/signoff_checks/`.
 
 writes the hand-off set of the top to `build/dmap_top/handoff/`: GDS, LEF,
 Liberty at SS and FF (one corner a session, from constraints without a
-driving cell), netlist, SPEF, both SDC files and the pin-order file.
+driving cell), netlist, SPEF, both SDC files and the pin-order file. The SDC
+files are plain SDC, written by `scripts/handoff_sdc.sh` from the
+constraints with every port budget resolved on the routed layout, and each
+is read back and timed against its source at SS, TT and FF.
 
 Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
 `make views-tile`, `make vt-tile` (the tile's Vt recovery ECO into
