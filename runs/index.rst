@@ -30,6 +30,7 @@ R12   dmap_top     f34560f    sign-off     -35.2      -78.1          -15.8      
 R12   dmap_tile    f34560f    sign-off     +92.8      0              +13.4      0      0      841.7        r12_top_signoff
 R13   dmap_top     (scratch)  clock tree   +12.5      0              -17.3                    22,464       r13_top_sram_low
 R14   dmap_top     (working)  placement    +96.0      0              -100.2                   21,380       r14_top_outline
+R15   dmap_top     4fc1a4a    detailed rte +10.6      0              +2.0       0      12,186 22,414       r15_top_route_load
 R16   dmap_tile    98eed0e    Vt ECO       +61.9      0              +13.4      0      0      841.7        r16_tile_vt_eco
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
