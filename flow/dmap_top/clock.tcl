@@ -23,6 +23,12 @@ set hold_cells       {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP
 # region query (run R15).
 set fill_after_route 1
 
+# Global routing may fill only part of each layer's tracks. R15's router,
+# with none kept free, left 5,976 of its 12,186 markers after the first
+# iteration on M2 (end-of-line keep-outs, shorts, spacing) and 2,682 on M3,
+# and put 63% of the wire on M2 and M3.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+
 # SRAM clock branch, advance and allowance for its buffer and wire in ps
 set sram_master      fakeram7_128x64
 set sram_clock       clk

@@ -14,6 +14,12 @@ if {[info exists cell_padding]} {
 # Global route
 # ============================================================================
 
+# A block may keep part of each layer's tracks free for the detailed router
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route \
   -guide_file             $build/5_route.guide \
   -congestion_report_file $reports/5_groute_congestion.rpt
