@@ -68,7 +68,8 @@
       "+test=ring",
       "+test=power_up",
       "+test=scales",
-      "+test=commits"
+      "+test=commits",
+      "+test=reset_race"
     ],
     "timescale": "1ns/1ps"
   },

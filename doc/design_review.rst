@@ -47,7 +47,7 @@ The findings are listed in the table below.
      - high
      - A ring reset alone flips a toggle request, and the core loads reset shadows.
      - Four-phase handshake, load only on a rising request, and each side ignores the other's handshake while the other is in reset.
-     - ``ring_reset``
+     - ``ring_reset``, ``reset_race``
    * - DR-05
      - high
      - After a core reset the words run on the default scale until a ring round trip reloads it.

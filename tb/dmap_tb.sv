@@ -2032,6 +2032,78 @@ module dmap_tb;
   endtask
 
   // ==========================================================================
+  // Test: reset_race
+  // ==========================================================================
+
+  // A commit held over a core reset is answered at E20. The core sees a ring
+  // reset at the third core edge after R2, but the request that the reset
+  // withdraws changes on the ring's falling stage and reaches the core up to
+  // half a ring period later. A lead from R2 to E18 between one core period
+  // and that half period has the core see the ring reset first, while the
+  // request that it must ignore is still high.
+  localparam int RELEASE_TO_E18 = 18;
+
+  task automatic held_commit(real lead, bit taken);
+    realtime ring_start;
+    realtime ring_reset_state;
+    realtime release_edge;
+    real     lead_placed;
+
+    // Commit opened in a core reset
+    ring_wait_idle();
+    reset_core(1'b0);
+    core_wait(4);
+    commit_start(1'b0);
+    ring_wait_idle();
+    ring_cycles(4);
+
+    // Release on the core edge that puts E18 nearest to R2 plus the lead
+    @(posedge ring_clk);
+    ring_start       = $realtime;
+    ring_reset_state = ring_start + 6.0 * RING_PERIOD;
+    do @(posedge clk);
+    while ($realtime + RELEASE_TO_E18 * clk_period < ring_reset_state + lead - clk_period / 2.0);
+    release_edge = $realtime;
+    reset_core(1'b1);
+
+    // Pushed at a rising edge, the reset goes low at the next falling edge
+    while ($realtime < ring_start + 3.5 * RING_PERIOD) @(posedge ring_clk);
+    ring_reset_pulse(6);
+
+    lead_placed = release_edge + RELEASE_TO_E18 * clk_period - ring_reset_state;
+    if (taken) $display("NOTE commit held over a core reset taken, E18 - R2 %.2f ns", lead_placed);
+    else $display("NOTE commit held over a core reset abandoned, E18 - R2 %.2f ns", lead_placed);
+    if (!taken && (lead_placed <= clk_period || lead_placed >= RING_PERIOD / 2.0)) begin
+      fail($sformatf("bench: E18 - R2 is %.2f ns, outside the race", lead_placed));
+    end
+    if (taken) begin
+      scale_use     = commit_scales;
+      pending_slots = commit_slots;
+      pending_count = commit_count;
+    end
+  endtask
+
+  task automatic test_reset_race();
+    power_up();
+
+    // Seen before the answer, the ring reset abandons the commit
+    write_decoys(2);
+    held_commit((clk_period + RING_PERIOD / 2.0) / 2.0, 1'b0);
+    read_all_registers();
+    run_traffic(100);
+    wait_drain();
+
+    // Asserted after the answer, it leaves the load in place
+    held_commit(-(RING_PERIOD + 3.0 * clk_period), 1'b1);
+    read_all_registers();
+    run_traffic(100);
+    wait_drain();
+
+    commit_now();
+    check_status(0, 0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2060,6 +2132,7 @@ module dmap_tb;
       "power_up":    test_power_up();
       "scales":      test_scales();
       "commits":     test_commits();
+      "reset_race":  test_reset_race();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
