@@ -72,7 +72,7 @@ far.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (datasheet), interface specification, design review table |
+| `doc/` | specification (datasheet), interface specification, integration notes, design review table |
 | `model/` | Python reference model, its self-test and the vector generator |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | behavioural model of the SRAM macro (the platform ships a stub) |
