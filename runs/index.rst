@@ -48,3 +48,8 @@ area that OpenROAD reports, which for the top includes the eight tiles and
 ``r12_flat_against_views`` times R12's databases flat and with the tile's
 Liberty views, and traces the difference in setup to views written
 without the tile's wires.
+
+``r12_hold_causes`` sorts R12's hold and leaf-balance buffers by the paths
+they serve (``scripts/hold_causes.tcl``): about half the hold buffers serve
+scan hops, and 1,630 balance buffers delay leaf groups that hold no port
+register.

@@ -257,18 +257,42 @@ proc report_sram_clocks {} {
 # ============================================================================
 
 # The tree builder balances the gated branches of clk only coarsely, and
-# their registers arrive up to 117 ps apart at SS, while port registers must
-# lie within 30 ps of the mean. Each group of loads on one leaf net and one
-# active edge that arrives early gets a buffer ahead of it, one stage a
-# round, until every group lies within the tolerance of the latest group of
-# the first round. The edges are kept apart because a falling edge leaves
-# the tree up to 40 ps after the rising one. A tile's clock pin counts as a
-# group that arrives at the pin plus the tile's mean insertion.
-set balance_clocks    {clk ring_clk}
-set balance_corner    slow
-set balance_buffer    BUFx8_ASAP7_75t_L
-set balance_tolerance 10
-set balance_rounds    10
+# their registers arrive up to 110 ps apart at SS, while port registers must
+# lie within 30 ps of the mean. Loads are grouped by leaf net and active
+# edge, and each group that arrives early gets a buffer ahead of it, one
+# stage a round. The target is the latest group in the first round that
+# holds a port register or a tile clock pin. Such groups are brought within
+# 10 ps of it, and other groups within 30 ps, which keeps the mean within
+# reach of the port registers. Padding every group to 10 ps of the latest
+# put 2,075 buffers on the leaves in run R17, most of them on groups without
+# a port register, and lengthened the unshared clock paths that the scan
+# hops' hold repair pays for. The edges are kept apart because a falling edge
+# leaves the tree up to 40 ps after the rising one. A tile's clock pin counts
+# as a group that arrives at the pin plus the tile's mean insertion.
+set balance_clocks          {clk ring_clk}
+set balance_corner          slow
+set balance_buffer          BUFx8_ASAP7_75t_L
+set balance_tolerance       10
+set balance_inner_tolerance 30
+set balance_rounds          10
+
+# Clock pins of the registers that a data port reaches directly
+proc port_register_pins {} {
+  set ports {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk ring_clk} || $name in $::held_ports} continue
+    lappend ports $port
+  }
+  set pins {}
+  foreach cell [get_fanout -from $ports -endpoints_only -only_cells -flat] {
+    lappend pins [get_full_name $cell]/CLK
+  }
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+    lappend pins [get_full_name $cell]/CLK
+  }
+  return [lsort -unique $pins]
+}
 
 proc tile_insertion_mean {corner} {
   set tag [dict get {slow ss fast ff} $corner]
@@ -302,11 +326,13 @@ proc leaf_arrivals {clock} {
   dict for {group values} $times {
     set total 0.0
     set pins {}
+    set port [expr {[lindex $group 1] eq "tile"}]
     foreach {time pin} $values {
       set total [expr {$total + $time}]
       lappend pins $pin
+      if {[dict exists $::port_registers [get_full_name $pin]]} { set port 1 }
     }
-    dict set leaves $group [list [expr {$total / [llength $pins]}] $pins]
+    dict set leaves $group [list [expr {$total / [llength $pins]}] $pins $port]
   }
   return $leaves
 }
@@ -316,17 +342,18 @@ proc balance_clock_leaves {clock} {
   set leaves [leaf_arrivals $clock]
   set target -1e12
   dict for {group leaf} $leaves {
-    set target [expr {max($target, [lindex $leaf 0])}]
+    if {[lindex $leaf 2]} { set target [expr {max($target, [lindex $leaf 0])}] }
   }
   for {set round 1} {$round <= $::balance_rounds} {incr round} {
     set early {}
     set earliest 1e12
     set latest -1e12
     dict for {group leaf} $leaves {
-      lassign $leaf arrival pins
+      lassign $leaf arrival pins port
       set earliest [expr {min($earliest, $arrival)}]
       set latest [expr {max($latest, $arrival)}]
-      if {$arrival < $target - $::balance_tolerance} { lappend early $pins }
+      set tolerance [expr {$port ? $::balance_tolerance : $::balance_inner_tolerance}]
+      if {$arrival < $target - $tolerance} { lappend early $pins }
     }
     puts [format "$clock leaf balance, round %d: %d groups %.1f to %.1f ps, target %.1f, %d early" \
       $round [dict size $leaves] $earliest $latest $target [llength $early]]
@@ -428,6 +455,9 @@ proc before_clock_tree {} {
 
 proc after_clock_tree {} {
   set ::balance_buffers 0
+  set ::port_registers [dict create]
+  foreach pin [port_register_pins] { dict set ::port_registers $pin 1 }
+  puts "leaf balance: [dict size $::port_registers] port registers"
   foreach clock $::balance_clocks {
     balance_clock_leaves $clock
   }
