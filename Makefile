@@ -150,7 +150,7 @@ FORCE:
 # Back end of one block
 # ============================================================================
 
-.PHONY: cts-tile route-tile final-tile signoff-tile cts-top route-top final-top
+.PHONY: cts-tile route-tile final-tile signoff-tile cts-top route-top eco-top final-top
 
 klayout_version := $(shell klayout -v 2>/dev/null)
 backend_files    = flow/lib/corners.tcl $(call clock_files,$(1)) $(call sdc_files,$(1))
@@ -167,11 +167,25 @@ build/$(1)/4_cts.odb: build/$(1)/cts.hash
 build/$(1)/route.hash: build/$(1)/4_cts.odb FORCE
 	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/4_cts.odb flow/lib/route.tcl $$(call backend_files,$(1)) $(2))
 
-build/$(1)/5_route.odb: build/$(1)/route.hash
+build/$(1)/5_1_fill.odb: build/$(1)/route.hash
 	$$(call run,$(1),route,$$(call openroad,$(1)) flow/lib/route.tcl)
 
-build/$(1)/final.hash: build/$(1)/5_route.odb FORCE
-	$$(call refresh,$$(call openroad_run,$(1)) $$(klayout_version),build/$(1)/5_route.odb flow/lib/finish.tcl $$(call backend_files,$(1)) $(2) $(3))
+build/$(1)/5_1_fill.guide: build/$(1)/5_1_fill.odb
+
+build/$(1)/droute.hash: build/$(1)/5_1_fill.odb FORCE
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/5_1_fill.odb build/$(1)/5_1_fill.guide flow/lib/droute.tcl $$(call backend_files,$(1)) $(2))
+
+build/$(1)/5_route.odb: build/$(1)/droute.hash
+	$$(call run,$(1),droute,$$(call openroad,$(1)) flow/lib/droute.tcl)
+
+build/$(1)/eco.hash: build/$(1)/5_route.odb FORCE
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/5_route.odb flow/lib/eco.tcl $$(call backend_files,$(1)) $(2))
+
+build/$(1)/5_3_eco.odb: build/$(1)/eco.hash
+	$$(call run,$(1),eco,$$(call openroad,$(1)) flow/lib/eco.tcl)
+
+build/$(1)/final.hash: build/$(1)/5_3_eco.odb FORCE
+	$$(call refresh,$$(call openroad_run,$(1)) $$(klayout_version),build/$(1)/5_3_eco.odb flow/lib/finish.tcl $$(call backend_files,$(1)) $(2) $(3))
 
 build/$(1)/6_final.odb: build/$(1)/final.hash
 	$$(call run,$(1),final,$$(call openroad,$(1)) flow/lib/finish.tcl)
@@ -193,6 +207,7 @@ signoff-tile: final-tile
 
 cts-top:    $(top)/4_cts.odb
 route-top:  $(top)/5_route.odb
+eco-top:    $(top)/5_3_eco.odb
 final-top:  $(top)/6_final.gds
 
 # ============================================================================

@@ -23,6 +23,11 @@ set hold_cells       {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP
 # region query (run R15).
 set fill_after_route 1
 
+# Repair rounds on the routed and extracted database, margins in ps
+set eco_rounds       2
+set eco_setup_margin 5
+set eco_hold_margin  5
+
 # Global routing may fill only part of each layer's tracks. R15's router,
 # with none kept free, left 5,976 of its 12,186 markers after the first
 # iteration on M2 (end-of-line keep-outs, shorts, spacing) and 2,682 on M3,

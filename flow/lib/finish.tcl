@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/$block/clock.tcl
-load_corners $build/5_route.odb 1
+load_corners $build/5_3_eco.odb 1
 
 # ============================================================================
 # Database, DEF and netlist

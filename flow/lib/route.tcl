@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global route, repair, fill and detailed route
+# route.tcl : global route, repair and fill
 # ============================================================================
 
 source flow/lib/common.tcl
@@ -63,43 +63,16 @@ foreach vt $vt_list {
 # A block fills ahead of detailed routing unless it sets fill_after_route.
 # On a sparse block the fill and its M1 shapes would fill the router's
 # region query.
-set fill_late [expr {[info exists fill_after_route] && $fill_after_route}]
-if {!$fill_late} {
+if {![info exists fill_after_route] || !$fill_after_route} {
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
 }
 
-# The database and its guides let a detailed route or an ECO start again
-# from here.
+# ============================================================================
+# Output
+# ============================================================================
+
+# Detailed routing starts from this database and its guides
 write_guides $build/5_1_fill.guide
 write_stage $build/5_1_fill.odb
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-# A block may bound the router's iterations, so that a route that does not
-# converge still ends with its violations reported.
-set route_args {}
-if {[info exists route_iterations]} {
-  lappend route_args -droute_end_iter $route_iterations
-}
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -drc_report_iter_step 1 {*}$route_args
-
-if {$fill_late} {
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-}
-
-# ASAP7's technology LEF has no antenna rules, so this check can only confirm
-# that none are broken.
-check_antennas -report_file $reports/5_route_antenna.rpt
-
-# ============================================================================
-# Checks and output
-# ============================================================================
-
-check_design
-write_stage $build/5_route.odb
