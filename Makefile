@@ -155,7 +155,8 @@ FORCE:
 klayout_version := $(shell klayout -v 2>/dev/null)
 backend_files    = flow/lib/corners.tcl $(call clock_files,$(1)) $(call sdc_files,$(1))
 
-# $(1) block, $(2) views of hardened blocks that it instantiates
+# $(1) block, $(2) views of hardened blocks that it instantiates, $(3) their
+# GDS, $(4) "split" for a detailed route in a stage of its own
 define block_backend
 
 build/$(1)/cts.hash: build/$(1)/3_place.odb $(2) FORCE
@@ -165,8 +166,9 @@ build/$(1)/4_cts.odb: build/$(1)/cts.hash
 	$$(call run,$(1),cts,$$(call openroad,$(1)) flow/lib/cts.tcl)
 
 build/$(1)/route.hash: build/$(1)/4_cts.odb FORCE
-	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/4_cts.odb flow/lib/route.tcl $$(call backend_files,$(1)) $(2))
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/4_cts.odb flow/lib/route.tcl flow/lib/droute.tcl $$(call backend_files,$(1)) $(2))
 
+ifeq ($(4),split)
 build/$(1)/5_1_fill.odb: build/$(1)/route.hash
 	$$(call run,$(1),route,$$(call openroad,$(1)) flow/lib/route.tcl)
 
@@ -177,6 +179,10 @@ build/$(1)/droute.hash: build/$(1)/5_1_fill.odb FORCE
 
 build/$(1)/5_route.odb: build/$(1)/droute.hash
 	$$(call run,$(1),droute,$$(call openroad,$(1)) flow/lib/droute.tcl)
+else
+build/$(1)/5_route.odb: build/$(1)/route.hash
+	$$(call run,$(1),route,$$(call openroad,$(1)) flow/lib/route.tcl)
+endif
 
 build/$(1)/eco.hash: build/$(1)/5_route.odb FORCE
 	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/5_route.odb flow/lib/eco.tcl $$(call backend_files,$(1)) $(2))
@@ -194,8 +200,10 @@ build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_
 
 endef
 
-$(eval $(call block_backend,dmap_tile,,))
-$(eval $(call block_backend,dmap_top,$(tile_views),$(tile)/6_final.gds))
+# The top routes in two stages, so that a detailed route restarts from its
+# global route. The tile routes in one session.
+$(eval $(call block_backend,dmap_tile,,,))
+$(eval $(call block_backend,dmap_top,$(tile_views),$(tile)/6_final.gds,split))
 
 cts-tile:   $(tile)/4_cts.odb
 route-tile: $(tile)/5_route.odb

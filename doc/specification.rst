@@ -340,10 +340,13 @@ and every element inverts.
 The tree builder puts the tiles and the clock gates on one tree and the
 free registers on another, and balances the gated branches only coarsely.
 After the tree is built, the loads of each leaf net are grouped by their
-active edge, and each group of ``clk`` and ``ring_clk`` that arrives more
-than 10 ps before the latest group at SS is given a buffer ahead of its
-loads, one stage per round, so that port registers stay within the 30 ps
-port-skew limit across the band. The edges are kept apart because a falling
+active edge. The target is the latest group at SS that holds a port
+register or a tile clock pin. Each such group of ``clk`` and ``ring_clk``
+that arrives more than 10 ps before the target, and each other group that
+arrives more than 30 ps before it, is given a buffer ahead of its loads, one
+stage per round. Port registers then stay within the 30 ps port-skew limit
+across the band, and groups that hold no port register are not padded
+further than the mean needs. The edges are kept apart because a falling
 edge leaves the tree up to 40 ps after the rising one. A tile's clock pin is
 balanced as a group that arrives at the pin plus the tile's mean insertion
 delay from its timing view, so the tile's flops are clocked with the top's

@@ -23,6 +23,9 @@ set hold_cells       {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP
 # region query (run R15).
 set fill_after_route 1
 
+# Detailed routing is a stage of its own, restarted from the global route
+set split_route      1
+
 # Repair rounds on the routed and extracted database, margins in ps
 set eco_rounds       2
 set eco_setup_margin 5

@@ -2,11 +2,14 @@
 # droute.tcl : detailed route and late fill
 # ============================================================================
 
-source flow/lib/common.tcl
-source flow/lib/corners.tcl
-source flow/$block/clock.tcl
-load_corners $build/5_1_fill.odb 1
-read_guides $build/5_1_fill.guide
+# A block that routes in one session sources this file from route.tcl
+if {![info exists route_session]} {
+  source flow/lib/common.tcl
+  source flow/lib/corners.tcl
+  source flow/$block/clock.tcl
+  load_corners $build/5_1_fill.odb 1
+  read_guides $build/5_1_fill.guide
+}
 
 # ============================================================================
 # Detailed route

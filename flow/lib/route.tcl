@@ -76,3 +76,10 @@ if {![info exists fill_after_route] || !$fill_after_route} {
 # Detailed routing starts from this database and its guides
 write_guides $build/5_1_fill.guide
 write_stage $build/5_1_fill.odb
+
+# Unless the block routes in a stage of its own, detailed routing goes on in
+# this session
+if {![info exists split_route] || !$split_route} {
+  set route_session 1
+  source flow/lib/droute.tcl
+}
