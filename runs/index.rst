@@ -33,6 +33,7 @@ R14   dmap_top     (working)  placement    +96.0      0              -100.2     
 R15   dmap_top     4fc1a4a    detailed rte +10.6      0              +2.0       0      12,186 22,414       r15_top_route_load
 R16   dmap_tile    98eed0e    Vt ECO       +61.9      0              +13.4      0      0      841.7        r16_tile_vt_eco
 R17   dmap_top     3fa315d    detailed rte +5.7       0              +5.8       0      9,567  22,440       r17_top_views_router
+R18   dmap_top     44048e5    detailed rte +12.7      0              +2.6       0      0      22,109       r18_top_routed
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that

@@ -26,8 +26,11 @@ set fill_after_route 1
 # Detailed routing is a stage of its own, restarted from the global route
 set split_route      1
 
-# Repair rounds on the routed and extracted database, margins in ps
-set eco_rounds       2
+# Repair rounds on the routed and extracted database, margins in ps. None
+# run: in R18 the round's detailed route, after 60 hold buffers and 7 slew
+# buffers, reported 326,064 markers at 30% of its first iteration, so the
+# routed database goes to the finish stage as it is.
+set eco_rounds       0
 set eco_setup_margin 5
 set eco_hold_margin  5
 
