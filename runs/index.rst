@@ -34,6 +34,8 @@ R15   dmap_top     4fc1a4a    detailed rte +10.6      0              +2.0       
 R16   dmap_tile    98eed0e    Vt ECO       +61.9      0              +13.4      0      0      841.7        r16_tile_vt_eco
 R17   dmap_top     3fa315d    detailed rte +5.7       0              +5.8       0      9,567  22,440       r17_top_views_router
 R18   dmap_top     44048e5    detailed rte +12.7      0              +2.6       0      0      22,109       r18_top_routed
+R19   dmap_top     7d4ee31    sign-off     +53.4      0              -4.9       0      0      22,109       r19_top_signoff
+R19   dmap_tile    7d4ee31    sign-off     +92.8      0              +13.4      0      0      841.7        r19_top_signoff
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that

@@ -24,11 +24,11 @@ if {[info exists hold_cells]} {
 # Extracted timing
 # ============================================================================
 
-# The same extraction as the finish stage, each corner reading the SPEF on
-# its own
-proc read_extraction {stage} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build/$stage.spef
+# The same extraction as the finish stage, in a session of its own (see
+# flow/lib/extract.tcl), each corner reading the SPEF on its own
+proc read_extraction {stage odb} {
+  exec env EXTRACT_DB=$odb EXTRACT_SPEF=$::build/$stage.spef \
+    openroad -exit -no_init flow/lib/extract.tcl >& $::build/logs/${stage}_extract.log
   foreach corner {slow fast} {
     read_spef -corner $corner $::build/$stage.spef
   }
@@ -42,13 +42,16 @@ proc timing_met {} {
   return [expr {$setup >= 0 && $hold >= 0 && $slew == 0}]
 }
 
-define_process_corner -ext_model_index 0 X
-read_extraction 5_route
+read_extraction 5_route $build/5_route.odb
 report_corners 5_3_eco_before
 
 # ============================================================================
 # Repair rounds
 # ============================================================================
+
+if {![info exists eco_route_retries]} {
+  set eco_route_retries 3
+}
 
 # Each round repairs on extracted parasitics, moves only new and resized
 # cells, and routes again the nets that changed. The fill goes out first and
@@ -66,6 +69,100 @@ proc cell_states {} {
     dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   return $states
+}
+
+# ----------------------------------------------------------------------------
+# Routing of a round
+# ----------------------------------------------------------------------------
+
+# The incremental global route of a new session routes every net again, and
+# the detailed router takes its guides for all of them: where a kept wire
+# lies outside its net's new guide, the router routes that net a second time
+# beside it (a test on the routed tile with 795 changed cells gave 113,496
+# markers after the first iteration, against 1,079 for its first route). The
+# router therefore gets the route stage's guides for every net whose wire is
+# kept, and the new global route's guides only for the nets routed again.
+proc read_guide_file {file} {
+  set guides [dict create]
+  set channel [open $file]
+  set net ""
+  set body {}
+  while {[gets $channel line] >= 0} {
+    if {$net eq ""} {
+      set net $line
+      set body [list $line]
+    } else {
+      lappend body $line
+      if {$line eq ")"} {
+        dict set guides $net [join $body \n]
+        set net ""
+      }
+    }
+  }
+  close $channel
+  if {$net ne ""} {
+    error "$file: guide of $net is not closed"
+  }
+  return $guides
+}
+
+proc merge_guides {kept_file new_file rerouted merged_file} {
+  set kept [read_guide_file $kept_file]
+  set new [read_guide_file $new_file]
+  set channel [open $merged_file w]
+  set counts {0 0}
+  dict for {net body} $new {
+    if {[dict exists $kept $net] && $net ni $rerouted} {
+      puts $channel [dict get $kept $net]
+      lset counts 0 [expr {[lindex $counts 0] + 1}]
+    } else {
+      puts $channel $body
+      lset counts 1 [expr {[lindex $counts 1] + 1}]
+    }
+  }
+  dict for {net body} $kept {
+    if {![dict exists $new $net]} {
+      puts $channel $body
+      lset counts 0 [expr {[lindex $counts 0] + 1}]
+    }
+  }
+  close $channel
+  puts "eco: guides of [lindex $counts 0] kept nets from the route stage, [lindex $counts 1] from the new global route"
+}
+
+# The detailed router can stop on a pin without an access point (DRT-1231)
+# on a net that kept its wire; that net then loses its wire too and the
+# route starts again, at most eco_route_retries times.
+proc eco_detailed_route {round rerouted} {
+  set new_guides $::build/5_3_eco_$round.new.guide
+  set merged $::build/5_3_eco_$round.guide
+  write_guides $new_guides
+  merge_guides $::build/5_1_fill.guide $new_guides $rerouted $merged
+  read_guides $merged
+  set block [ord::get_db_block]
+  for {set try 0} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::reports/5_3_eco_drc_$round.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$try >= $::eco_route_retries || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error "eco: detailed route of round $round failed: $message"
+    }
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "eco: pin $pin has no access point, net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
 }
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -118,12 +215,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
 
   global_route -end_incremental
-  detailed_route -output_drc $reports/5_3_eco_drc_$round.rpt -verbose 1
+  eco_detailed_route $round [dict keys $rerouted]
 
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
-  read_extraction 5_3_eco
+  write_db $build/5_3_eco_$round.odb
+  read_extraction 5_3_eco $build/5_3_eco_$round.odb
 }
 timing_met
 report_corners 5_3_eco

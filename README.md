@@ -8,39 +8,28 @@ symbol into 512-bit beats for the FEC through 16 SRAMs. It is built as eight
 instances of one hardened tile (`dmap_tile`, two lanes each) under the top
 level `dmap_top`, with a register ring on its own clock.
 
-![Top level after its first route](runs/r12_top_final.png)
+![Top level after its clean route](runs/r19_top_final.png)
 
-The top after its first route (run R12): tiles in blue above the band, SRAM
-pairs in orange, standard cells in grey, the 1,031 south pins in red and the
-detailed router's 16,327 remaining violations in magenta. The routed tile is
-in `runs/r05_tile_routed.png`.
+The top after its clean route (run R19, commit 7d4ee31's flow): tiles in
+blue above the band, SRAM pairs in orange, standard cells in grey and the
+south pins in red. The routed tile is in `runs/r05_tile_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The tile has been taken to GDS and its
-whole `signoff run` gives `SIGNOFF PASS` before the Vt recovery ECO (run
-R05, and again inside `make signoff` in run R12 with the same figures). The
-top has been taken to GDS once, by the first end-to-end `make signoff` (run
-R12), but dirty: its detailed routing does not converge in the time a pass
-allows (run R11: 16,294, 3,401 and 2,712 violations after the first three
-iterations, 30 to 45 minutes each, nearly all in the 18.6 um strip between the
-SRAM tops and the tile pins), so R12 routed it once and kept 16,327 router
-violations. Its `signoff run` gives `SIGNOFF OPEN` (23 checks passed, the
-second `make signoff` of R12), and each open miss stands in
-`signoff/pending` with its figure: routing, LVS shorts, DRC, setup (-35.2
-ps, three clock-gate enables) and hold (-15.8 ps), slew on the ring chain's
-scan inputs, clock slew at TT and the top's figures not yet recorded. The top's hand-off views exist but come
-from that dirty layout. The project checks all ran on the final netlists:
-scan shift, label latency, reset, Vt mix and layout targets pass; flat timing
-fails with the top's own setup and hold misses (-55.7 ps and -15.8 ps). A
-probe with the SRAM pairs set low in the band (run R13) eased that strip
-through the clock tree (worst bin 85% instead of 93%) and is the next
-floorplan to route. The tile's Vt recovery ECO (run R16) moved 278 cells to
-RVT on the closed database and gives `SIGNOFF PASS`, with TT leakage down
-from 1.518 to 1.032 uW. The top's ECO has not been made, and the top still
-reads the closed tile's views. The RTL is frozen (specification, section 9.2). The
-table compares the specification's targets with what has been measured so
-far.
+The design is **not signed off**. The tile gives `SIGNOFF PASS` (run R19,
+rebuilt from committed files, with R05's figures). The top routes clean
+(0 router violations, DRC and LVS clean, setup +53.4 ps at SS) but its
+`signoff run` gives `SIGNOFF FAIL` (run R19, 22 checks passed), with these
+misses, each in `signoff/pending` with its figure: hold at FF (-4.9 ps, 8
+endpoints), removal on the core reset synchronizer (-8.8 ps at FF), output
+hold of `ring_out_data` (-24.1 ps at FF), clock slew at TT (100.8 ps against
+60 ps), 9 scan-input slews over 320 ps at SS, static IR drop on VSS (a
+floating rail in the band's top row, 170.7%) and no top row in
+`runs/signoff.csv`. The repair stage on the routed database (`eco_rounds`)
+is off: its detailed route is fixed on the tile but not yet seen to end on
+the top (`runs/r19_top_signoff.rst`). The top's Vt recovery ECO has not been
+made. Rows of the table below that name R12 or earlier have not been
+measured again.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -54,17 +43,17 @@ far.
 | Tile DRC, LVS, routing | clean | clean, 0 router violations | R05 |
 | Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | R12, `scripts/scan_shift.py --level tile` |
 | Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,092 elements, pass | R12, `scripts/scan_shift.py --level top` |
-| Top setup at SS, func | WNS >= 0 at 941 ps | -35.2 ps signed off on a dirty route (3 endpoints); flat -55.7 ps | R12 |
-| Top hold | met at SS and FF | -15.8 ps SS, -13.8 ps TT, -15.8 ps FF (sign-off, dirty route) | R12 |
+| Top setup at SS, func | WNS >= 0 at 941 ps | +53.4 ps, routed clean (sign-off); flat timing not rerun since R12 | R19 |
+| Top hold | met at SS and FF | -4.9 ps at FF on 8 endpoints; removal -8.8 ps, output hold -24.1 ps at FF (sign-off) | R19 |
 | Top port-register skew | 30 ps against the mean | clk +29.9 / +23.5 ps, ring_clk -11.4 / +15.6 ps (SS / FF), routed | R12, `scripts/clock_report.tcl` |
 | Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths (R07); ring registers' FF hold +26.4 ps routed | R07, R12 |
 | SRAM clock advance at FF (DR-07) | at least 60 ps | 67 to 145 ps routed, SRAM input hold +37.9 ps | R12 |
 | Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
 | Top outline | 3:1, long side south | 464.8 x 154.9 um (3.00), band 55 um | R04, R09, R12 |
-| Top DRC, LVS, routing | clean | 16,327 router violations, 955 LVS shorts | R12 |
+| Top DRC, LVS, routing | clean | clean: 0 router violations, DRC and LVS pass | R19 |
 | Channels between tiles | at most 10 um | 9.98 um | R04 |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
-| Top static IR drop | 2.0% | 1.60% (11.2 mV) | R12 |
+| Top static IR drop | 2.0% | VDD passes; VSS 170.7%, a floating rail in the band's top row | R19 |
 | Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top before its ECO RVT 82.5%, SLVT 0.4% | R16, R12, `scripts/vt_mix.py` |
 | Tile cells | 24,000 planned | 5,673 (plan corrected) | R01 |
 
