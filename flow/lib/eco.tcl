@@ -147,21 +147,25 @@ proc eco_detailed_route {round rerouted} {
     if {!$failed} {
       return
     }
-    if {$try >= $::eco_route_retries || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$try >= $::eco_route_retries || ![llength $pins]} {
       error "eco: detailed route of round $round failed: $message"
     }
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    # Every pin that the router reported, not only the first
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "eco: pin $pin has no access point, net [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "eco: pin $pin has no access point, net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
 
