@@ -81,5 +81,9 @@ routes again a net whose pin the router reports without an access point
 (DRT-1231, seen in both tests on untouched nets). The top's ECO round with
 this script (60 hold and 7 slew buffers, 131 nets) reached 1,187 and 1,013
 markers after two iterations, then stopped on DRT-1231 and started again
-with that net destroyed; it had not ended when this record was written, so
-``eco_rounds`` stays 0 and the sign-off above is of the unrepaired route.
+with that net destroyed; its second try reached 2,200 and 2,026 markers after two
+iterations and stopped on DRT-1231 again (u_ring/g_hop[7].pass_register[32]
+SE, reported in the first try too), and the run was stopped there as not
+converging. ``eco_rounds`` stays 0 and the sign-off above is of the
+unrepaired route. Why pins of untouched flops lose their access points in a
+second routing session is not known.
