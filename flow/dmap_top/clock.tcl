@@ -26,11 +26,14 @@ set fill_after_route 1
 # Detailed routing is a stage of its own, restarted from the global route
 set split_route      1
 
-# Repair rounds on the routed and extracted database, margins in ps. None
-# run: in R18 the round's detailed route, after 60 hold buffers and 7 slew
-# buffers, reported 326,064 markers at 30% of its first iteration, so the
-# routed database goes to the finish stage as it is.
-set eco_rounds       0
+# Repair rounds on the routed and extracted database, margins in ps. In R18
+# the round's detailed route reported 326,064 markers at 30% of its first
+# iteration (extraction in the router's session); in R19, with extraction in
+# a session of its own, it stopped twice on pins without an access point on
+# nets that kept their wires. The round therefore routes every net again
+# from its guides (the route stage's for nets whose cells did not change).
+set eco_rounds       1
+set eco_reroute_all  1
 set eco_setup_margin 5
 set eco_hold_margin  5
 
@@ -383,13 +386,12 @@ proc balance_clock_leaves {clock} {
 # Supply rails
 # ============================================================================
 
-# The band's top row ends 22 nm below the tiles' halo, so the power grid
-# generator leaves out the via stacks from that row's outer rail to the M5
-# straps, whose landing would reach into the halo, and the rail is cut off
-# (signoff's grid check on run R11's filled database: 706 VDD pins). The
-# halo only keeps the grid and cells away from the tile, which stands 2 um
-# further north, so the stacks are copied from the rail below and the
-# straps extended to them before the clock tree is built.
+# A rail that ends level with the tiles' halo gets no via stacks to the M5
+# straps, whose landing would reach into the halo, and is cut off (signoff's
+# grid check on run R11's filled database: 706 VDD pins). The floorplan now
+# ends the rows a row height below the halo. Any rail height still without
+# stacks gets those of the rail below, moved up, before the clock tree is
+# built. Note that a height counts as joined once any stack stands on it.
 
 # M2 rails of a supply net, as {y xmin xmax} in database units
 proc supply_rails {net} {

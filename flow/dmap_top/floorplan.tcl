@@ -226,7 +226,14 @@ foreach inst [concat [instances_of dmap_tile] [instances_of fakeram7_128x64]] {
 # Rows stand only in the band. North of it the top places no cell (the tile
 # halos cover the channels), and rows there would only carry taps, fill and
 # rails that the router reads in every pass.
-set band_top_dbu [expr {round($band_top * $dbu)}]
+#
+# The band's M5 and M6 straps end at the tile halo. A row whose top rail lies
+# on that edge shares only a few nanometres with the straps, too little for a
+# V2 to V4 stack, so that rail floats: run R19 read 170.7% static drop on VSS
+# at (383.2, 102.06 um), the rail of the row that ended 4 nm below the band
+# top. The top row therefore ends at least one row height below the halo.
+set row_height   [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set band_top_dbu [expr {round(($band_top - $row_height) * $dbu)}]
 set cut_rows 0
 foreach row [$block getRows] {
   if {[[$row getBBox] yMax] > $band_top_dbu} {

@@ -34,12 +34,237 @@ proc read_extraction {stage odb} {
   }
 }
 
+# ============================================================================
+# Clock leaf nets
+# ============================================================================
+
+# Sign-off bounds the slew at every clock pin at TT, a corner the flow does
+# not load. Slews at SS read 6 to 22% above TT on the top's leaf nets, so a
+# leaf net whose worst load is above eco_clock_slew at SS is split: loads
+# more than eco_clock_reach from the driver are grouped by distance, and each
+# group gets a copy of the driver at its centre, on the driver's input net.
+# A copy sees the same input as the driver, so the arrivals barely move.
+if {![info exists eco_clock_slew]} {
+  set eco_clock_slew  55
+}
+if {![info exists eco_clock_reach]} {
+  set eco_clock_reach 15
+}
+
+# Clock nets whose worst load slew at the slow corner is over the bound
+proc slow_clock_nets {} {
+  set found [dict create]
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {![llength $pin]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst > $::eco_clock_slew} { dict set found [$net getName] $worst }
+  }
+  return $found
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::eco_clock_reach * [$block getDbUnitsPerMicron])}]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      set origin [list $x $y]
+    } else {
+      lappend loads [list $iterm [list $x $y]]
+    }
+  }
+  if {$driver eq ""} {
+    puts "eco: clock net [$net getName] is driven by a port, which is not split"
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+    puts "eco: clock net [$net getName] is driven by [$master getName], which is not split"
+    return 0
+  }
+
+  # Each copy loads the driver's input net. On the tile, a copy behind an
+  # ICGx1 took the gate from 15 to 34 ps at FF, so only a buffer's or an
+  # inverter's net takes copies.
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set source [[$iterm getNet] getFirstOutput]
+    if {$source eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$source getInst] getMaster] getName]]} {
+      puts "eco: clock net [$net getName] is fed through a net that no buffer drives, which is not split"
+      return 0
+    }
+  }
+
+  # Far loads grouped around the farthest one left
+  set far {}
+  foreach load $loads {
+    if {[distance [lindex $load 1] $origin] > $reach} { lappend far $load }
+  }
+  set near [expr {[llength $loads] - [llength $far]}]
+  set copies 0
+  while {[llength $far]} {
+    set seed ""
+    set farthest -1
+    foreach load $far {
+      set span [distance [lindex $load 1] $origin]
+      if {$span > $farthest} {
+        set farthest $span
+        set seed $load
+      }
+    }
+    set group {}
+    set rest {}
+    foreach load $far {
+      if {[distance [lindex $load 1] [lindex $seed 1]] <= 2 * $reach} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1 0]
+      incr sum_y [lindex $load 1 1]
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+
+    # A driver with no load near it stays, since moving it would hang its
+    # wire on the net above, which may be a trunk of the tree (the SRAM
+    # clock buffers hang on nets near the root)
+    if {$near == 0 && [llength $far] == 0} {
+      puts "eco: clock net [$net getName] has no load near its driver, the last group stays on it"
+      break
+    }
+
+    incr ::clock_copies
+    set name clock_split_$::clock_copies
+    set copy [odb::dbInst_create $block $master $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $centre_x $centre_y
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  return $copies
+}
+
+proc split_clock_nets {} {
+  if {![info exists ::clock_copies]} {
+    set ::clock_copies 0
+  }
+  set nets [slow_clock_nets]
+  set copies 0
+  set block [ord::get_db_block]
+  dict for {name slew} $nets {
+    set added [split_clock_net [$block findNet $name]]
+    puts [format "eco: clock net %s, worst load %.1f ps at SS, %d driver copies" $name $slew $added]
+    incr copies $added
+  }
+  return $copies
+}
+
+# ============================================================================
+# Last hold misses
+# ============================================================================
+
+# repair_timing -hold can stop with a few endpoints left (RSZ-0064). On the
+# routed top it left the core reset synchronizer's clear pins at -25 ps at
+# FF, and ring_out_data at -14 ps. Each endpoint (a register pin or an
+# output port) still short then gets a delay cell of its own ahead of
+# its pin, the largest whose delay at SS its setup or recovery slack can
+# take: {cell, slack in ps that the cell needs}.
+if {![info exists eco_mend_cells]} {
+  set eco_mend_cells {
+    HB4xp67_ASAP7_75t_R 150
+    HB3xp67_ASAP7_75t_R 110
+    HB2xp67_ASAP7_75t_R  80
+    HB1xp67_ASAP7_75t_R  40
+  }
+}
+if {![info exists eco_mend_passes]} {
+  set eco_mend_passes 4
+}
+
+proc mend_hold {} {
+  set mended 0
+  for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
+
+    # Path ends go stale once the netlist changes, so names come first
+    set short {}
+    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+      lappend short [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]
+    }
+    if {![llength $short]} break
+
+    set inserted 0
+    foreach {name hold} $short {
+      set pin [get_ports -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_pins $name]
+      }
+      set setup [get_property $pin slack_max]
+      set cell ""
+      foreach {candidate needed} $::eco_mend_cells {
+        if {$setup >= $needed} {
+          set cell $candidate
+          break
+        }
+      }
+      if {$cell eq ""} {
+        puts [format "eco: %s, hold %.1f ps, keeps %.1f ps of setup only and gets no delay cell" $name $hold $setup]
+        continue
+      }
+      incr ::mend_cells
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -buffer_name mend_hold_$::mend_cells -net_name mend_hold_$::mend_cells
+      puts [format "eco: %s, hold %.1f ps, setup %.1f ps, %s as mend_hold_%d" $name $hold $setup $cell $::mend_cells]
+      incr inserted
+    }
+    incr mended $inserted
+    if {!$inserted} break
+  }
+  return $mended
+}
+
 proc timing_met {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set slew [sta::max_slew_violation_count]
-  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew violations" [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew]
-  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0}]
+  set clocks [dict size [slow_clock_nets]]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock nets over %.0f ps" \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $clocks $::eco_clock_slew]
+  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $clocks == 0}]
 }
 
 read_extraction 5_route $build/5_route.odb
@@ -51,6 +276,12 @@ report_corners 5_3_eco_before
 
 if {![info exists eco_route_retries]} {
   set eco_route_retries 3
+}
+
+# R19's extracted slews at SS passed the flow's repair and read up to
+# 339 ps at sign-off against 320, so the round repairs to a tenth below.
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 10
 }
 
 # Each round repairs on extracted parasitics, moves only new and resized
@@ -176,15 +407,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
+  puts "eco: [split_clock_nets] clock driver copies"
   foreach port $held_ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   foreach port $held_ports {
     set_case_analysis 0 [get_ports $port]
   }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+  set mend_cells 0
+  puts "eco: [mend_hold] delay cells for the last hold misses"
 
   # Only new and resized cells move in legalization
   set changed {}
@@ -217,6 +451,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
+
+  # A block may have the router start again from guides alone: every signal
+  # and clock net loses its wire, and the nets that kept their cells keep the
+  # route stage's guides. A second session's router finds pins without an
+  # access point on nets whose wires it kept (DRT-1231), which a route from
+  # guides alone does not meet.
+  if {[info exists eco_reroute_all] && $eco_reroute_all} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: every wire removed ($cleared nets), the router starts from the guides"
+  }
 
   global_route -end_incremental
   eco_detailed_route $round [dict keys $rerouted]
