@@ -232,12 +232,12 @@ tile_vt_views := $(tile_vt)/views/dmap_tile.lef $(foreach corner,ss tt ff,$(tile
 $(tile_vt)/eco.hash: FORCE
 	$(call refresh,$(call openroad_run,dmap_tile),$(tile)/6_final.odb $(tile)/6_final.spef eco/vt_tile.tcl flow/lib/corners.tcl $(call clock_files,dmap_tile) $(call sdc_files,dmap_tile))
 
-# The finish stage takes the swapped database as its routed one
-$(tile_vt)/5_route.odb: $(tile_vt)/eco.hash
+# The finish stage takes the swapped database as its repaired one
+$(tile_vt)/5_3_eco.odb: $(tile_vt)/eco.hash
 	$(call run,dmap_tile,eco,$(call openroad,dmap_tile) eco/vt_tile.tcl,ECO_START=$(tile),$(tile_vt))
 
-$(tile_vt)/final.hash: $(tile_vt)/5_route.odb FORCE
-	$(call refresh,$(call openroad_run,dmap_tile) $(klayout_version),$(tile_vt)/5_route.odb flow/lib/finish.tcl $(call backend_files,dmap_tile))
+$(tile_vt)/final.hash: $(tile_vt)/5_3_eco.odb FORCE
+	$(call refresh,$(call openroad_run,dmap_tile) $(klayout_version),$(tile_vt)/5_3_eco.odb flow/lib/finish.tcl $(call backend_files,dmap_tile))
 
 $(tile_vt)/6_final.odb: $(tile_vt)/final.hash
 	$(call run,dmap_tile,final,$(call openroad,dmap_tile) flow/lib/finish.tcl,,$(tile_vt))
@@ -265,6 +265,48 @@ vt-tile: $(tile_vt)/6_final.gds $(tile_vt_views)
 
 signoff-tile-vt: vt-tile
 	signoff run signoff/dmap_tile_vt.toml -j 4 --out build/signoff/dmap_tile_vt
+
+# ============================================================================
+# Vt recovery ECO of the top
+# ============================================================================
+
+.PHONY: vt-top signoff-top-vt leakage-record
+
+top_vt := build/dmap_top_vt
+
+# The closed top is taken as it stands: its stages are not targets here, so
+# the ECO never rebuilds them. It is timed against the views of the tile
+# after the tile's own ECO, and the finish stage streams that tile's GDS.
+$(top_vt)/eco.hash: $(tile_vt_views) FORCE
+	$(call refresh,$(call openroad_run,dmap_top),$(top)/6_final.odb $(top)/6_final.spef eco/vt_top.tcl flow/lib/corners.tcl $(call clock_files,dmap_top) $(call sdc_files,dmap_top) $(tile_vt_views))
+
+$(top_vt)/5_3_eco.odb: $(top_vt)/eco.hash
+	$(call run,dmap_top,eco,$(call openroad,dmap_top) eco/vt_top.tcl,ECO_START=$(top) TILE_VIEWS=$(tile_vt)/views,$(top_vt))
+
+$(top_vt)/final.hash: $(top_vt)/5_3_eco.odb $(tile_vt)/6_final.gds FORCE
+	$(call refresh,$(call openroad_run,dmap_top) $(klayout_version),$(top_vt)/5_3_eco.odb eco/vt_top_finish.tcl flow/lib/finish.tcl $(call backend_files,dmap_top) $(tile_vt_views) $(tile_vt)/6_final.gds)
+
+$(top_vt)/6_final.odb: $(top_vt)/final.hash
+	$(call run,dmap_top,final,$(call openroad,dmap_top) eco/vt_top_finish.tcl,TILE_VT=$(tile_vt),$(top_vt))
+
+$(top_vt)/6_final.def $(top_vt)/6_final.gds $(top_vt)/6_final.v $(top_vt)/6_final.spef: $(top_vt)/6_final.odb
+
+# The ECO must refuse a closed top whose setup is short of its margin
+vt-top: $(top_vt)/6_final.gds
+	@cat $(top_vt)/reports/eco_vt.rpt
+	@set -o pipefail; openroad -python -exit scripts/vt_mix.py $(top)/6_final.odb $(top_vt)/6_final.odb 2>/dev/null | grep '^vt_mix'
+	@mkdir -p build/ci/vt_eco_top
+	@if env BLOCK=dmap_top BUILD=build/ci/vt_eco_top FLOW_SDC=tests/cases/vt_eco/top_setup_short.sdc ECO_START=$(top) TILE_VIEWS=$(tile_vt)/views \
+	  openroad -exit -no_init -threads 4 eco/vt_top.tcl > build/ci/vt_eco_top/eco.log 2>&1; then \
+	  echo "vt_eco: tests/cases/vt_eco/top_setup_short.sdc was accepted"; exit 1; fi
+	@grep -h -o 'the closed top already breaks.*' build/ci/vt_eco_top/eco.log | sed 's/^/vt_eco: bad case refused: /' | grep .
+
+# TT leakage of both levels and the whole block, before and after the ECOs
+leakage-record: vt-top
+	python3 scripts/leakage_record.py --out build/leakage
+
+signoff-top-vt: vt-top
+	signoff run signoff/dmap_top_vt.toml -j 8 --out build/signoff/dmap_top_vt
 
 # ============================================================================
 # Hand-off views of dmap_top

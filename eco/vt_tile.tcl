@@ -319,4 +319,4 @@ puts [format "largest clock arrival move %.2f ps" [arrival_move]]
 utl::teeFileEnd
 
 report_corners eco_vt
-write_stage $build/5_route.odb
+write_stage $build/5_3_eco.odb
