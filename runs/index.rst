@@ -36,6 +36,10 @@ R17   dmap_top     3fa315d    detailed rte +5.7       0              +5.8       
 R18   dmap_top     44048e5    detailed rte +12.7      0              +2.6       0      0      22,109       r18_top_routed
 R19   dmap_top     7d4ee31    sign-off     +53.4      0              -4.9       0      0      22,109       r19_top_signoff
 R19   dmap_tile    7d4ee31    sign-off     +92.8      0              +13.4      0      0      841.7        r19_top_signoff
+R20   dmap_tile    10e3fca    sign-off     +92.8      0              +13.4      0      0      841.7        r20_top_eco
+R20a  dmap_top     10e3fca    sign-off     +7.3       0              -14.1      0      0      22,228       r20_top_eco
+R20b  dmap_top     (working)  ECO route    +14.5      0              +4.1       0      0                   r20_top_eco
+R20c  dmap_top     (working)  sign-off     +38.8      0              -9.2       0      0      22,240       r20_top_eco
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that
@@ -48,6 +52,10 @@ DRC column is the router's count, and its WNS, TNS and hold are the
 sign-off's at SS (TNS from the flow's own extraction). Area is the design
 area that OpenROAD reports, which for the top includes the eight tiles and
 16 SRAMs (17,103 um2).
+
+R20b's figures are the flow's own extraction after its route; its database
+was lost before the finish stage. R20c was made with the ECO script of the
+commit that holds its record, run on a scratch copy of the routed top.
 
 ``r12_flat_against_views`` times R12's databases flat and with the tile's
 Liberty views, and traces the difference in setup to views written

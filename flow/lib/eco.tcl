@@ -43,7 +43,9 @@ proc read_extraction {stage odb} {
 # leaf net whose worst load is above eco_clock_slew at SS is split: loads
 # more than eco_clock_reach from the driver are grouped by distance, and each
 # group gets a copy of the driver at its centre, on the driver's input net.
-# A copy sees the same input as the driver, so the arrivals barely move.
+# The copies' input wires load the net above, which the hold repair of the
+# same round cannot see before they are routed (run R20: a leaf buffer went
+# from 24 to 43 ps at FF), so a round that splits is followed by another.
 if {![info exists eco_clock_slew]} {
   set eco_clock_slew  55
 }
@@ -233,7 +235,14 @@ proc mend_hold {} {
       if {![llength $pin]} {
         set pin [get_pins $name]
       }
+      # Note that a clear pin also starts paths through its flop (RESETN to
+      # QN to the next stage). Neither the pin's slack nor -through reported
+      # them in R20c, where the next round's setup repair absorbed a delay
+      # cell on such a pin.
       set setup [get_property $pin slack_max]
+      foreach end [find_timing_paths -path_delay max -through $pin -group_path_count 1] {
+        set setup [expr {min($setup, [$end slack] * 1e12)}]
+      }
       set cell ""
       foreach {candidate needed} $::eco_mend_cells {
         if {$setup >= $needed} {
@@ -358,7 +367,7 @@ proc merge_guides {kept_file new_file rerouted merged_file} {
     }
   }
   close $channel
-  puts "eco: guides of [lindex $counts 0] kept nets from the route stage, [lindex $counts 1] from the new global route"
+  puts "eco: guides of [lindex $counts 0] kept nets from [file tail $kept_file], [lindex $counts 1] from the new global route"
 }
 
 # The detailed router can stop on a pin without an access point (DRT-1231)
@@ -367,8 +376,12 @@ proc merge_guides {kept_file new_file rerouted merged_file} {
 proc eco_detailed_route {round rerouted} {
   set new_guides $::build/5_3_eco_$round.new.guide
   set merged $::build/5_3_eco_$round.guide
+  set kept $::build/5_1_fill.guide
+  if {$round > 1} {
+    set kept $::build/5_3_eco_[expr {$round - 1}].guide
+  }
   write_guides $new_guides
-  merge_guides $::build/5_1_fill.guide $new_guides $rerouted $merged
+  merge_guides $kept $new_guides $rerouted $merged
   read_guides $merged
   set block [ord::get_db_block]
   for {set try 0} {1} {incr try} {
@@ -400,14 +413,22 @@ proc eco_detailed_route {round rerouted} {
   }
 }
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+set mend_cells 0
+set last_round $eco_rounds
+for {set round 1} {$round <= $last_round} {incr round} {
   if {[timing_met]} break
   puts "eco: round $round"
 
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
-  puts "eco: [split_clock_nets] clock driver copies"
+  if {$round == 1} {
+    set copies [split_clock_nets]
+    puts "eco: $copies clock driver copies"
+    if {$copies > 0} {
+      set last_round [expr {max($last_round, 2)}]
+    }
+  }
   foreach port $held_ports {
     unset_case_analysis [get_ports $port]
   }
@@ -417,7 +438,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
-  set mend_cells 0
   puts "eco: [mend_hold] delay cells for the last hold misses"
 
   # Only new and resized cells move in legalization

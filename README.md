@@ -8,33 +8,33 @@ symbol into 512-bit beats for the FEC through 16 SRAMs. It is built as eight
 instances of one hardened tile (`dmap_tile`, two lanes each) under the top
 level `dmap_top`, with a register ring on its own clock.
 
-![Top level after its clean route](runs/r19_top_final.png)
+![Top level after its repair stage](runs/r20_top_final.png)
 
-The top after its clean route (run R19, commit 7d4ee31's flow): tiles in
-blue above the band, SRAM pairs in orange, standard cells in grey and the
-south pins in red. The routed tile is in `runs/r05_tile_routed.png`.
+The top after its clean route and two repair rounds (run R20c, flow of the
+commit that holds `runs/r20_top_eco.rst`): tiles in blue above the band,
+SRAM pairs in orange, standard cells in grey and the south pins in red. The
+routed tile is in `runs/r05_tile_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The tile gives `SIGNOFF PASS` (run R19,
+The design is **not signed off**. The tile gives `SIGNOFF PASS` (run R20,
 rebuilt from committed files, with R05's figures). The top routes clean
-(0 router violations, DRC and LVS clean, setup +53.4 ps at SS) but its
-`signoff run` gives `SIGNOFF FAIL` (run R19, 22 checks passed), with these
-misses, each in `signoff/pending` with its figure: hold at FF (-4.9 ps, 8
-endpoints), removal on the core reset synchronizer (-8.8 ps at FF), output
-hold of `ring_out_data` (-24.1 ps at FF), clock slew at TT (100.8 ps against
-60 ps), 9 scan-input slews over 320 ps at SS, static IR drop on VSS (a
-floating rail in the band's top row, 170.7%) and no top row in
-`runs/signoff.csv`. The repair stage on the routed database (`eco_rounds`)
-is off: its detailed route is fixed on the tile but not yet seen to end on
-the top (`runs/r19_top_signoff.rst`). The top's Vt recovery ECO has not been
-made. Rows of the table below that name R12 or earlier have not been
-measured again.
+(0 router violations, DRC and LVS clean) and its repair stage on the routed
+database now runs two rounds, but its `signoff run` gives `SIGNOFF FAIL`
+(run R20c, 25 checks passed, setup +38.8 ps at SS). What stays open, each
+in `signoff/pending` with its figure: hold at FF on one endpoint in func
+(-1.7 ps) and on the core reset synchronizer's third flop in shift only
+(-9.2 ps, which flat timing also reads, -8.5 ps), the port-register skew of
+the clock report (+43.8 ps at SS against 30 ps), and no top row in `runs/signoff.csv`. R19's misses in
+removal, output hold, clock slew, slew and static IR drop are closed in
+R20c (`runs/r20_top_eco.rst`). The top's Vt recovery ECO is written
+(`eco/vt_top.tcl`) but has not been run on a closed top. Rows of the table
+below that name R12 or earlier have not been measured again.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols a cycle | 16.00 | bench `workload`, `signoff --only bench` |
-| Label latency | at most 8 cycles | 6 registers on every path of the final netlists | R12, `scripts/label_latency.py`, bench |
+| Label latency | at most 8 cycles | 6 registers on every path of the final netlists | R20c, `scripts/label_latency.py`, bench |
 | LLRs | bit-exact with the model | bit-exact, 2,048 model vectors | bench `vectors`, `scales` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, both levels |
 | Tile setup at SS, func | WNS >= 0 at 941 ps | +92.8 ps, routed and extracted | R05 |
@@ -42,19 +42,20 @@ measured again.
 | Tile static IR drop | 1.0% | 0.25% | R05 |
 | Tile DRC, LVS, routing | clean | clean, 0 router violations | R05 |
 | Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | R12, `scripts/scan_shift.py --level tile` |
-| Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,092 elements, pass | R12, `scripts/scan_shift.py --level top` |
-| Top setup at SS, func | WNS >= 0 at 941 ps | +53.4 ps, routed clean (sign-off); flat timing not rerun since R12 | R19 |
-| Top hold | met at SS and FF | -4.9 ps at FF on 8 endpoints; removal -8.8 ps, output hold -24.1 ps at FF (sign-off) | R19 |
-| Top port-register skew | 30 ps against the mean | clk +29.9 / +23.5 ps, ring_clk -11.4 / +15.6 ps (SS / FF), routed | R12, `scripts/clock_report.tcl` |
+| Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,092 elements, pass | R20c, `scripts/scan_shift.py --level top` |
+| Top setup at SS, func | WNS >= 0 at 941 ps | +38.8 ps, routed clean (sign-off) | R20c |
+| Top hold | met at SS and FF | func -1.7 ps at FF on 1 endpoint, shift -9.2 ps at FF on 2; removal and output hold pass (sign-off) | R20c |
+| Top port-register skew | 30 ps against the mean | clk +43.8 / +28.6 ps, ring_clk +48.8 / +29.5 ps (SS / FF), routed | R20c, `scripts/clock_report.tcl` |
 | Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths (R07); ring registers' FF hold +26.4 ps routed | R07, R12 |
 | SRAM clock advance at FF (DR-07) | at least 60 ps | 67 to 145 ps routed, SRAM input hold +37.9 ps | R12 |
 | Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
-| Top outline | 3:1, long side south | 464.8 x 154.9 um (3.00), band 55 um | R04, R09, R12 |
-| Top DRC, LVS, routing | clean | clean: 0 router violations, DRC and LVS pass | R19 |
+| Top outline | 3:1, long side south | 404.2 x 134.7 um (3.00), 54,459 um2 against at most 55,000 | R20c |
+| Top DRC, LVS, routing | clean | clean: 0 router violations, DRC and LVS pass | R20c |
 | Channels between tiles | at most 10 um | 9.98 um | R04 |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
-| Top static IR drop | 2.0% | VDD passes; VSS 170.7%, a floating rail in the band's top row | R19 |
-| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top before its ECO RVT 82.5%, SLVT 0.4% | R16, R12, `scripts/vt_mix.py` |
+| Top static IR drop | 2.0% | 1.77% (VDD), 1.56% (VSS, R20a) | R20c |
+| Top clock slew at TT | at most 60 ps | 42.8 ps (R19 100.8 ps) | R20c |
+| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top before its ECO RVT 87.3%, SLVT 0.5% | R16, R20c, `scripts/vt_mix.py` |
 | Tile cells | 24,000 planned | 5,673 (plan corrected) | R01 |
 
 ## Layout of the repository
