@@ -28,3 +28,18 @@ dmap_tile_vt,setup_slack_ns,0.061876
 dmap_tile_vt,synth_cells,5673
 dmap_tile_vt,timed_endpoints,3292
 dmap_tile_vt,wire_length_um,18151.3
+dmap_top,bench_cycles,2651
+dmap_top,bench_symbols_per_cycle,16
+dmap_top,cell_area_um2,5142.77
+dmap_top,core_area_um2,53297.1
+dmap_top,die_area_um2,54459.1
+dmap_top,excepted_endpoints,956
+dmap_top,exceptions,16
+dmap_top,hold_slack_ns,0.001837
+dmap_top,max_delays_ns,0.941
+dmap_top,period_ns,0.941
+dmap_top,power_mw,134.258
+dmap_top,setup_slack_ns,0.033053
+dmap_top,synth_cells,19805
+dmap_top,timed_endpoints,32124
+dmap_top,wire_length_um,368382

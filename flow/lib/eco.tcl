@@ -197,6 +197,123 @@ proc split_clock_nets {} {
 }
 
 # ============================================================================
+# Port register skew
+# ============================================================================
+
+# The specification keeps each port register's clock within 30 ps of its
+# clock's mean arrival over all registers. The clock-tree stage pads leaf
+# groups towards the latest port group on estimated wires; on the routed top
+# of run R20c the 64 llr_data output registers arrived 40.6 to 43.8 ps after
+# the clk mean at SS, each behind a chain of leaf-balance buffers, and the
+# driver copies of the clock split had added about 10 ps (R19: +33.2 ps).
+# A leaf group with a port register later than eco_skew_bound at SS loses
+# the last balance buffer ahead of it, if none of its port registers then
+# falls below -eco_skew_bound. Data ports named by eco_skew_control (clocks,
+# resets, test controls and scan) do not make a port register.
+if {![info exists eco_skew_bound]} {
+  set eco_skew_bound 22
+}
+if {![info exists eco_skew_clocks]} {
+  set eco_skew_clocks {clk ring_clk}
+}
+if {![info exists eco_skew_control]} {
+  set eco_skew_control {^(clk|ring_clk|scan_en|test_mode|rst_n|ring_rst_n|scan_in.*|scan_out.*)$}
+}
+if {![info exists eco_skew_buffers]} {
+  set eco_skew_buffers {clock_balance_*}
+}
+
+# Instance names of the registers that a data port reaches directly
+proc skew_port_registers {} {
+  set found [dict create]
+  foreach port [all_inputs] {
+    if {[regexp $::eco_skew_control [get_full_name $port]]} continue
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+      dict set found [get_full_name $cell] 1
+    }
+  }
+  foreach port [all_outputs] {
+    if {[regexp $::eco_skew_control [get_full_name $port]]} continue
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+      dict set found [get_full_name $cell] 1
+    }
+  }
+  return $found
+}
+
+# Arrival of a rising clock edge at a pin at SS, in ps
+proc slow_arrival {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock slow]} { return "" }
+  return [expr {[dict get $times $clock slow] * 1e12}]
+}
+
+# Nets that gained loads from a removed buffer, which the round routes
+# again, and the removed buffers' output nets, whose guides are dropped
+set skew_reconnected {}
+set skew_destroyed {}
+
+proc trim_port_skew {} {
+  set block [ord::get_db_block]
+  set registers [skew_port_registers]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set removed 0
+  foreach clock $::eco_skew_clocks {
+    if {![dict exists $latencies $clock]} continue
+    set times {}
+    set groups [dict create]
+    dict for {pin corners} [dict get $latencies $clock] {
+      if {![dict exists $corners slow]} continue
+      set time [expr {[dict get $corners slow] * 1e12}]
+      lappend times $time
+      if {![dict exists $registers [get_full_name [$pin instance]]]} continue
+      set driver [lindex [get_pins -quiet -of_objects [$pin net] -filter "direction == output"] 0]
+      if {$driver eq ""} continue
+      dict lappend groups [get_full_name [$driver instance]] $time
+    }
+    if {![llength $times]} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst 0.0
+    dict for {name ports} $groups {
+      set latest [expr {[tcl::mathfunc::max {*}$ports] - $mean}]
+      set earliest [expr {[tcl::mathfunc::min {*}$ports] - $mean}]
+      set worst [expr {max($worst, $latest)}]
+      if {$latest <= $::eco_skew_bound} continue
+      if {![string match $::eco_skew_buffers $name]} {
+        puts [format "eco: %s port registers behind %s at %+.1f ps, not a balance buffer" $clock $name $latest]
+        continue
+      }
+      set inst [$block findInst $name]
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      set in_arrival [slow_arrival [get_pins $name/A] $clock]
+      set out_arrival [slow_arrival [get_pins $name/Y] $clock]
+      if {$in_arrival eq "" || $out_arrival eq ""} continue
+      set delay [expr {$out_arrival - $in_arrival}]
+      if {$earliest - $delay < -$::eco_skew_bound} {
+        puts [format "eco: %s port registers behind %s at %+.1f to %+.1f ps keep it (%.1f ps)" $clock $name $earliest $latest $delay]
+        continue
+      }
+      set in_net [$input getNet]
+      set out_net [$output getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $inst
+      lappend ::skew_destroyed [$out_net getName]
+      odb::dbNet_destroy $out_net
+      lappend ::skew_reconnected [$in_net getName]
+      incr removed
+      puts [format "eco: %s port registers behind %s at %+.1f to %+.1f ps, the buffer (%.1f ps) is removed" $clock $name $earliest $latest $delay]
+    }
+    puts [format "eco: %s mean %.1f ps at SS, latest port register %+.1f ps" $clock $mean $worst]
+  }
+  return $removed
+}
+
+# ============================================================================
 # Last hold misses
 # ============================================================================
 
@@ -218,46 +335,155 @@ if {![info exists eco_mend_passes]} {
   set eco_mend_passes 4
 }
 
+# Port paths are mended to a margin of their own. The SDC sets the port
+# budgets against the register nearest the clock's mean arrival, chosen when
+# it is read: sign-off reads one corner a session and picks the register
+# nearest the mean at that corner, while the flow, with both corners loaded,
+# picks the one nearest at both. In run R20c the two choices were 6.6 ps
+# apart at FF (u_packer/g_column[1].skid[16] at sign-off), and the flow read
+# +4.6 ps of hold on the scan_in[5] path where sign-off read -1.7 ps.
+if {![info exists eco_port_hold_margin]} {
+  set eco_port_hold_margin 12
+}
+
+# Endpoints short of hold: {pin slack_ps}, every endpoint under 0 and each
+# port path's endpoint under the port margin. A search frees the path ends of
+# the one before it, so each is read out at once.
+proc add_short_endpoints {short ends} {
+  foreach end $ends {
+    set name [get_full_name [$end pin]]
+    if {![dict exists $short $name]} {
+      dict set short $name [expr {[$end slack] * 1e12}]
+    }
+  }
+  return $short
+}
+
+proc short_endpoints {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]] || [get_full_name $port] in $::held_ports} continue
+    lappend inputs $port
+  }
+  set short [add_short_endpoints [dict create] \
+    [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]]
+  set short [add_short_endpoints $short \
+    [find_timing_paths -path_delay min -from $inputs -slack_max $::eco_port_hold_margin -group_path_count 500 -endpoint_path_count 1]]
+  set short [add_short_endpoints $short \
+    [find_timing_paths -path_delay min -to [all_outputs] -slack_max $::eco_port_hold_margin -group_path_count 500 -endpoint_path_count 1]]
+  return $short
+}
+
+# Output pins and input ports that drive the net of a pin or port
+proc net_drivers {pin} {
+  set port [get_ports -quiet [get_full_name $pin]]
+  if {[llength $port]} {
+    set pin [sta::get_port_pin $port]
+  }
+  set net [get_nets -of_objects $pin]
+  return [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+    [get_ports -quiet -of_objects $net -filter "direction == input"]]
+}
+
+# Worst setup in ps of the paths into a pin or through its net's drivers.
+# In the shift pass it is read with the test mode at 1 and at 0: at 1 the
+# func path from rst_n through stage_2's clear pin to stage_3 is blocked at
+# the synchronizer's bypass gate, and a delay cell on stage_3 D that the
+# shift reading allowed broke func setup by 164.8 ps (trial on run R20c).
+set mend_guard_cases {}
+
+proc setup_guard {pin} {
+  set cases $::mend_guard_cases
+  if {![llength $cases]} { set cases {""} }
+  set setup 1e30
+  foreach value $cases {
+    if {$value ne ""} { shift_ports_to $value }
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    foreach through [concat [list $pin] [net_drivers $pin]] {
+      foreach end [find_timing_paths -path_delay max -through $through -group_path_count 1] {
+        set setup [expr {min($setup, [$end slack] * 1e12)}]
+      }
+    }
+  }
+  if {[llength $::mend_guard_cases]} { shift_ports_to [lindex $::mend_guard_cases end] }
+  return $setup
+}
+
+# Load pins of the shortest path to an endpoint, from the endpoint back to
+# the startpoint, at most eco_mend_depth of them
+if {![info exists eco_mend_depth]} {
+  set eco_mend_depth 6
+}
+
+proc path_load_pins {endpoint} {
+  set ends [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { return [list $endpoint] }
+  set loads {}
+  # The path's pins run from the endpoint back through the launch clock's
+  # network, which takes no delay cell
+  foreach pin [[[lindex $ends 0] path] pins] {
+    if {[llength $loads] >= $::eco_mend_depth || [sta::is_clock $pin]} break
+    # Ports take no cell of their own: an output port's cell goes on the
+    # input of the cell that drives it
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+    if {[get_property $pin direction] ne "input"} continue
+    lappend loads $pin
+  }
+  return $loads
+}
+
 proc mend_hold {} {
   set mended 0
+  set tried [dict create]
   for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
 
     # Path ends go stale once the netlist changes, so names come first
-    set short {}
-    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
-      lappend short [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]
-    }
-    if {![llength $short]} break
+    set short [short_endpoints]
+    if {![dict size $short]} break
 
     set inserted 0
-    foreach {name hold} $short {
-      set pin [get_ports -quiet $name]
-      if {![llength $pin]} {
-        set pin [get_pins $name]
-      }
-      # Note that a clear pin also starts paths through its flop (RESETN to
-      # QN to the next stage). Neither the pin's slack nor -through reported
-      # them in R20c, where the next round's setup repair absorbed a delay
-      # cell on such a pin.
-      set setup [get_property $pin slack_max]
-      foreach end [find_timing_paths -path_delay max -through $pin -group_path_count 1] {
-        set setup [expr {min($setup, [$end slack] * 1e12)}]
-      }
-      set cell ""
-      foreach {candidate needed} $::eco_mend_cells {
-        if {$setup >= $needed} {
-          set cell $candidate
-          break
-        }
-      }
-      if {$cell eq ""} {
-        puts [format "eco: %s, hold %.1f ps, keeps %.1f ps of setup only and gets no delay cell" $name $hold $setup]
+    dict for {name hold} $short {
+      # An endpoint whose hold a cell of the last pass did not raise is left
+      if {[dict exists $tried $name] && $hold < [dict get $tried $name] + 1.0} {
+        puts [format "eco: %s, hold %.1f ps, not raised by its last delay cell, is left" $name $hold]
         continue
       }
+      set endpoint [get_ports -quiet $name]
+      if {![llength $endpoint]} {
+        set endpoint [get_pins $name]
+      }
+      # The cell goes on the load pin nearest the endpoint, along its
+      # shortest path, whose setup allows one. A shift-only path can then
+      # take it where the func paths do not pass (in run R20c, rst_n reached
+      # stage_3 D in shift through the bypass gate, whose pin is constant in
+      # func, while the func path through stage_2's clear pin had 19.6 ps of
+      # setup at stage_3 D).
+      set cell ""
+      set best -1e30
+      foreach pin [path_load_pins $endpoint] {
+        # A clear pin also starts paths through its flop (RESETN to QN to
+        # the next stage), which neither the pin's slack nor -through the pin
+        # reported (run R20c). Setup is therefore also read through the
+        # drivers of the pin's net, which every path into the pin passes.
+        set setup [setup_guard $pin]
+        set best [expr {max($best, $setup)}]
+        foreach {candidate needed} $::eco_mend_cells {
+          if {$setup >= $needed} {
+            set cell $candidate
+            break
+          }
+        }
+        if {$cell ne ""} break
+      }
+      if {$cell eq ""} {
+        puts [format "eco: %s, hold %.1f ps, keeps %.1f ps of setup at most and gets no delay cell" $name $hold $best]
+        continue
+      }
+      dict set tried $name $hold
       incr ::mend_cells
       insert_buffer -buffer_cell $cell -load_pins $pin \
         -buffer_name mend_hold_$::mend_cells -net_name mend_hold_$::mend_cells
-      puts [format "eco: %s, hold %.1f ps, setup %.1f ps, %s as mend_hold_%d" $name $hold $setup $cell $::mend_cells]
+      puts [format "eco: %s, hold %.1f ps, setup %.1f ps, %s as mend_hold_%d at %s" $name $hold $setup $cell $::mend_cells [get_full_name $pin]]
       incr inserted
     }
     incr mended $inserted
@@ -266,14 +492,50 @@ proc mend_hold {} {
   return $mended
 }
 
+# ============================================================================
+# Shift mode
+# ============================================================================
+
+# The flow reads the func constraints, in which the held ports (scan enable
+# and test mode) are 0. In the shift mode they are 1, and the reset pins
+# reach the resets directly past the synchronizers: in run R20c the path from
+# rst_n through the clear pin of u_core_reset/stage_2 to stage_3 missed hold
+# by 9.2 ps at FF in shift only. The shift constraints differ from func in
+# clock periods and in the ports' max delays alone, so hold under func with
+# the test mode at 1 is shift hold. The scan enable stays at 0: at 1 it holds
+# the clock gates' SE pin, and OpenSTA then passes no edge through the gates,
+# which would leave every gated register untimed (the scan inputs' hold
+# checks do not depend on it).
+if {![info exists eco_shift_ports]} {
+  set eco_shift_ports {}
+  foreach port $held_ports {
+    if {$port ne $scan_enable} { lappend eco_shift_ports $port }
+  }
+}
+
+proc shift_ports_to {value} {
+  foreach port $::eco_shift_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+proc shift_hold {} {
+  if {![llength $::eco_shift_ports]} { return 0.0 }
+  shift_ports_to 1
+  set hold [sta::worst_slack_cmd min]
+  shift_ports_to 0
+  return $hold
+}
+
 proc timing_met {} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
+  set shift [shift_hold]
   set slew [sta::max_slew_violation_count]
   set clocks [dict size [slow_clock_nets]]
-  puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock nets over %.0f ps" \
-    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $clocks $::eco_clock_slew]
-  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $clocks == 0}]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew violations, %d clock nets over %.0f ps" \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {$shift * 1e12}] $slew $clocks $::eco_clock_slew]
+  return [expr {$setup >= 0 && $hold >= 0 && $shift >= 0 && $slew == 0 && $clocks == 0}]
 }
 
 read_extraction 5_route $build/5_route.odb
@@ -361,7 +623,7 @@ proc merge_guides {kept_file new_file rerouted merged_file} {
     }
   }
   dict for {net body} $kept {
-    if {![dict exists $new $net]} {
+    if {![dict exists $new $net] && $net ni $::skew_destroyed} {
       puts $channel $body
       lset counts 0 [expr {[lindex $counts 0] + 1}]
     }
@@ -420,6 +682,12 @@ for {set round 1} {$round <= $last_round} {incr round} {
   puts "eco: round $round"
 
   remove_fillers
+
+  # The incremental global route of a new session routes the nets as they
+  # stand when it starts, and a net destroyed after that start stops its end
+  # (GRT-0234), so the buffers go before it
+  puts "eco: [trim_port_skew] balance buffers removed ahead of late port registers"
+
   set before [cell_states]
   global_route -start_incremental
   if {$round == 1} {
@@ -439,6 +707,15 @@ for {set round 1} {$round <= $last_round} {incr round} {
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   puts "eco: [mend_hold] delay cells for the last hold misses"
+  if {[llength $eco_shift_ports]} {
+    # repair_timing would judge setup in the shift setting alone, so the
+    # shift misses get delay cells only, guarded in both settings
+    shift_ports_to 1
+    set mend_guard_cases {0 1}
+    puts "eco: [mend_hold] delay cells for the last hold misses in the shift mode"
+    set mend_guard_cases {}
+    shift_ports_to 0
+  }
 
   # Only new and resized cells move in legalization
   set changed {}
@@ -460,6 +737,11 @@ for {set round 1} {$round <= $last_round} {incr round} {
   # The router keeps every wire it finds, so the nets of changed cells lose
   # theirs and are routed again
   set rerouted [dict create]
+  foreach name $skew_reconnected {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set rerouted $name $net }
+  }
+  set skew_reconnected {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
