@@ -284,7 +284,7 @@ $(top_vt)/5_3_eco.odb: $(top_vt)/eco.hash
 	$(call run,dmap_top,eco,$(call openroad,dmap_top) eco/vt_top.tcl,ECO_START=$(top) TILE_VIEWS=$(tile_vt)/views,$(top_vt))
 
 $(top_vt)/final.hash: $(top_vt)/5_3_eco.odb $(tile_vt)/6_final.gds FORCE
-	$(call refresh,$(call openroad_run,dmap_top) $(klayout_version),$(top_vt)/5_3_eco.odb eco/vt_top_finish.tcl flow/lib/finish.tcl $(call backend_files,dmap_top) $(tile_vt_views) $(tile_vt)/6_final.gds)
+	$(call refresh,$(call openroad_run,dmap_top) $(klayout_version),$(top_vt)/5_3_eco.odb eco/vt_top_finish.tcl eco/use_tile_vt.tcl flow/lib/finish.tcl $(call backend_files,dmap_top) $(tile_vt_views) $(tile_vt)/6_final.gds)
 
 $(top_vt)/6_final.odb: $(top_vt)/final.hash
 	$(call run,dmap_top,final,$(call openroad,dmap_top) eco/vt_top_finish.tcl,TILE_VT=$(tile_vt),$(top_vt))
@@ -312,30 +312,39 @@ signoff-top-vt: vt-top
 # Hand-off views of dmap_top
 # ============================================================================
 
-.PHONY: views signoff
+# The views come from the top after its Vt ECO, the database that the
+# dmap_top_vt configuration signs off, with the tile after its own ECO.
+.PHONY: views views-check
 
-top_views := $(top)/views/dmap_top.lef $(foreach corner,ss ff,$(top)/views/dmap_top_$(corner).lib)
-handoff   := $(top)/handoff
+top_views := $(top_vt)/views/dmap_top.lef $(foreach corner,ss ff,$(top_vt)/views/dmap_top_$(corner).lib)
+handoff   := build/handoff
 
-$(top)/views.hash: $(top)/6_final.odb FORCE
-	$(call refresh,$(call openroad_run,dmap_top),$(top)/6_final.odb flow/lib/views.tcl $(call setup_files,dmap_top) $(call sdc_files,dmap_top) $(tile_views))
+$(top_vt)/views.hash: $(top_vt)/6_final.odb FORCE
+	$(call refresh,$(call openroad_run,dmap_top),$(top_vt)/6_final.odb flow/lib/views.tcl eco/vt_top_views.tcl eco/use_tile_vt.tcl $(call setup_files,dmap_top) $(call sdc_files,dmap_top) $(tile_vt_views))
 
-$(top)/views/dmap_top.lef: $(top)/views.hash
-	$(call run,dmap_top,views_lef,$(call openroad,dmap_top) flow/lib/views.tcl,VIEW=lef VIEW_SOURCE=$(top)/6_final.odb)
+$(top_vt)/views/dmap_top.lef: $(top_vt)/views.hash
+	$(call run,dmap_top,views_lef,$(call openroad,dmap_top) eco/vt_top_views.tcl,VIEW=lef VIEW_SOURCE=$(top_vt)/6_final.odb TILE_VT=$(tile_vt),$(top_vt))
 
-$(top)/views/dmap_top_%.lib: $(top)/views.hash
-	$(call run,dmap_top,views_$*,$(call openroad,dmap_top) flow/lib/views.tcl,VIEW=$* VIEW_SOURCE=$(top)/6_final.odb)
+$(top_vt)/views/dmap_top_%.lib: $(top_vt)/views.hash
+	$(call run,dmap_top,views_$*,$(call openroad,dmap_top) eco/vt_top_views.tcl,VIEW=$* VIEW_SOURCE=$(top_vt)/6_final.odb TILE_VT=$(tile_vt),$(top_vt))
 
-# GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints and pin order
-views: $(top_views) $(top)/6_final.gds
+# GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints standing alone,
+# pin order and the leakage record
+views: $(top_views) $(top_vt)/6_final.gds
 	@rm -rf $(handoff) && mkdir -p $(handoff)
-	scripts/handoff_sdc.sh --out $(top)/handoff_sdc
-	cp $(top)/6_final.gds $(handoff)/dmap_top.gds
-	cp $(top)/views/dmap_top.lef $(top)/views/dmap_top_ss.lib $(top)/views/dmap_top_ff.lib $(handoff)/
-	cp $(top)/6_final.v $(handoff)/dmap_top.v
-	cp $(top)/6_final.spef $(handoff)/dmap_top.spef
-	cp $(top)/handoff_sdc/dmap_top.func.sdc $(top)/handoff_sdc/dmap_top.shift.sdc flow/dmap_top/pin_order.csv $(handoff)/
+	scripts/handoff_sdc.sh --build $(top_vt) --tile-vt $(tile_vt) --out $(top_vt)/handoff_sdc
+	python3 scripts/leakage_record.py --out $(top_vt)/leakage
+	cp $(top_vt)/6_final.gds $(handoff)/dmap_top.gds
+	cp $(top_vt)/views/dmap_top.lef $(top_vt)/views/dmap_top_ss.lib $(top_vt)/views/dmap_top_ff.lib $(handoff)/
+	cp $(top_vt)/6_final.v $(handoff)/dmap_top.v
+	cp $(top_vt)/6_final.spef $(handoff)/dmap_top.spef
+	cp $(top_vt)/handoff_sdc/dmap_top.func.sdc $(top_vt)/handoff_sdc/dmap_top.shift.sdc flow/dmap_top/pin_order.csv $(handoff)/
+	cp $(top_vt)/leakage/leakage.csv $(handoff)/dmap_top.leakage.csv
 	@ls -l $(handoff)
+
+# Each view opened once as a user would
+views-check: views
+	scripts/handoff_check.sh --handoff $(handoff) --tile-vt $(tile_vt)
 
 # ============================================================================
 # Sign-off of every level

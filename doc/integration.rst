@@ -19,8 +19,10 @@ of the hardened tile ``dmap_tile``, the top logic and 16 SRAMs
 (``fakeram7_128x64``). Its ports, their cycle behaviour and the ring
 registers are given in the interface specification.
 
-The block is not signed off, and the outline described here has not yet
-been taken to GDS (section 11).
+The top (run R21) and the tile give ``SIGNOFF PASS`` on their closed
+databases, and the tile after its Vt recovery ECO as well. The hand-off set
+(section 10) is written from the top after its own Vt ECO. What is open or
+unchecked is listed in section 11.
 
 2. Outline and placement
 ========================
@@ -177,9 +179,13 @@ of its clock, and no port register may lie more than 30 ps from that mean.
 This port skew limit is why the top's clock tree is balanced across the
 whole width of the block. The measured port skew is given in the README's
 table of targets against results. The chip's tree must allow for the
-block's insertion delay, which the Liberty views carry. After the clock tree
-of run R15, on this outline, the top's registers arrived at 518 to 553 ps
-at SS (mean 536.2 ps) and at 296 to 319 ps at FF.
+block's insertion delay, which the Liberty views carry. On the routed top
+of run R21, the ``clk`` registers arrive at 450.6 to 498.9 ps at SS (mean
+472.5 ps) and at 261.6 to 296.2 ps at FF (mean 276.7 ps), and the
+``ring_clk`` registers at 283.4 to 413.6 ps at SS (mean 340.8 ps) and at
+169.9 to 244.7 ps at FF (mean 205.5 ps). The port skew is +22.7 ps at SS
+for ``clk`` and +46.7 ps for ``ring_clk``, whose port registers thus miss
+the 30 ps limit at SS (+27.9 ps at FF).
 
 6. Resets
 =========
@@ -196,9 +202,10 @@ enables. The release is timed as recovery and removal at the first two
 flops, and the assertion through their clear pins to the third. The
 constraints enable these arcs with the OpenSTA variable
 ``sta_preset_clear_arcs_enabled``, and another timer needs its own setting
-to time them, as the header of the hand-off SDC states. Run R12's sign-off
-passed recovery and removal at SS, TT and FF, with a thin removal margin at
-FF (design review table, section 2).
+to time them, as the header of the hand-off SDC states. Run R21's sign-off
+passed recovery and removal at SS, TT and FF. In ``shift``, where
+``test_mode`` bypasses the synchronizer, ``rst_n`` also reaches the third
+flop through the bypass gate, and that hold path is timed and met as well.
 
 With K1 and E1 the first edges at which ``rst_n`` is sampled low and high,
 the valid outputs are low from K3, and the first word accepted is the one
@@ -299,12 +306,12 @@ top, feed points to tile pins and cells  2.0%     given in the README's table of
                                                   against results
 ======================================== ======== ======================================
 
-The top's figure was measured on the first outline (run R12), and the same
-power on this smaller die may exceed the 2.0% share (design review table,
-RV2-3). Each SRAM is taken as 2.5 mW. The analysis is static, and no share
-is given for the chip's grid ahead of the feed points. Run R12 measured
-135.3 mW on the workload, 115.1 mW of it in the SRAMs and tiles, on its
-first outline and unclean route.
+Run R21 measured 1.77% on ``VDD`` and 1.56% on ``VSS`` at the top, fed
+over the 19 M9 pin shapes of each rail, against the 2.0% share. Each SRAM
+is taken as 2.5 mW. The analysis is static, and no share is given for the
+chip's grid ahead of the feed points. Run R21 measured 134.3 mW on the
+workload at TT, 115.1 mW of it in the SRAMs and tiles (an estimate, since
+the SRAM's power is assumed).
 
 9. Scan and test mode
 =====================
@@ -321,7 +328,7 @@ Chain   Clock        Input (west)     Output (east)     Path
                                                         alternating edges
 ======= ============ ================ ================= ==========================
 
-Run R12 counted 13,092 elements in the nine chains, 1,143 of them on the
+Run R21 counted 13,092 elements in the nine chains, 1,143 of them on the
 ring chain, and shifted every chain in simulation. The ring chain
 alternates rising-edge and falling-edge flops, and each of the 251 hops left
 between two rising-edge flops takes a falling-edge lockup flop
@@ -340,16 +347,17 @@ test patterns and no fault coverage figure.
 10. Hand-off views
 ==================
 
-``make views`` writes the hand-off set from the top's final database, as
-listed below.
+``make views`` writes the hand-off set to ``build/handoff/`` from the top
+after its Vt recovery ECO (``build/dmap_top_vt``), which holds the tile
+after its own Vt ECO, as listed below.
 
 ============================================== ==========================================================
 View                                           How it is made
 ============================================== ==========================================================
-``dmap_top.gds``                               streamed by KLayout from the final database with the kit's
-                                               cell GDS and the closed tile's GDS, with the SRAMs as empty
-                                               cells, because their model has no layout
-``dmap_top.lef``                               abstract of the final database, occupied layers bloated
+``dmap_top.gds``                               streamed by KLayout from the ECO's final database with the
+                                               kit's cell GDS and the ECO tile's GDS, with the SRAMs as
+                                               empty cells, because their model has no layout
+``dmap_top.lef``                               abstract of the same database, occupied layers bloated
 ``dmap_top_ss.lib``, ``dmap_top_ff.lib``       timing model of one corner a session, from the ``func``
                                                constraints without a driving cell, on the extracted
                                                parasitics read back as SPEF
@@ -357,8 +365,8 @@ View                                           How it is made
 ``dmap_top.spef``                              the flow's own extraction of the final database
 ``dmap_top.func.sdc``, ``dmap_top.shift.sdc``  plain SDC of each mode, written by ``scripts/handoff_sdc.tcl``
 ``pin_order.csv``                              the committed pin-order file
-leakage record                                 not written yet, and only the tile's leakage is recorded
-                                               (run R16)
+``dmap_top.leakage.csv``                       TT leakage of each level and of the block before and after
+                                               the Vt ECOs, by ``scripts/leakage_record.py``
 ============================================== ==========================================================
 
 The driving cell is removed from the constraints for the Liberty views,
@@ -366,17 +374,38 @@ because the timing model would add the clock driver's delay to every arc.
 There is no Liberty view at TT and none for ``shift``.
 
 The plain SDC is written by ``scripts/handoff_sdc.tcl``, which
-``scripts/handoff_sdc.sh`` runs in OpenROAD. At SS it reads the routed top
-and its SPEF with the tile and SRAM views and sources the committed
+``scripts/handoff_sdc.sh`` runs in OpenROAD. At SS it reads the top and its
+SPEF with the tile and SRAM views and sources the committed
 ``constraints/dmap_top.func.sdc`` or ``constraints/dmap_top.shift.sdc``.
 Each port budget is resolved against the clock pin of the register nearest
 its clock's mean arrival at SS and written with ``-reference_pin``, so at TT
-and FF it follows that register's own arrival. The header names each
-clock's reference register, and the file holds no ``source``, procedure or
-loop. A fresh session reads it back and compares the port slacks, the worst
-slack and the ``check_setup`` counts with the source's at SS, TT and FF,
-within 0.1 ps plus, at TT and FF, the arrival difference between the SS
-reference register and the one the source picks there.
+and FF it follows that register's own arrival. These reference pins lie
+inside the block, so the plain SDC serves the netlist with its SPEF, not the
+Liberty view. The header names each clock's reference register, and the
+file holds no ``source``, procedure or loop. A fresh session reads it back
+and compares the port slacks, the worst slack and the ``check_setup`` counts
+with the source's at SS, TT and FF, within 0.1 ps plus, at TT and FF, the
+arrival difference between the SS reference register and the one the
+source picks there.
+
+``make views-check`` (``scripts/handoff_check.sh``) opens the set as a user
+would: KLayout reads the GDS and the LEF and compares the top cell's outline
+with the macro's and the LEF's pins with the netlist's ports
+(``scripts/handoff_layout.py``); ``sta`` then times each Liberty view in a
+wrapper and the netlist with its SPEF under the same constraints, which name
+the ports alone (each clock at its port, every data port at 0 against its
+clock, 5 fF on every output, no derate), and compares the worst setup and
+hold slack of every data port (``scripts/handoff_timing.tcl``,
+``scripts/handoff_compare.py``). A model that reads a port's slack more
+than 5 ps higher than the netlist fails the check. Its bad-input case
+(``tests/cases/handoff_check/run_case.sh``) loosens one input's setup arc
+by 100 ps and must fail on that port. The results on run R21's set are in
+``runs/r21_vt_handoff.rst``: the GDS and LEF agree, setup agrees within
+1.1 ps at every data port but the two resets, where the model is
+pessimistic, and the model reads hold at the outputs more optimistically than the
+netlist, by up to 17.6 ps at FF and 37.9 ps at SS. The views carry no derate: the
+chip's derates apply to them as to any cell. Hold at the block's outputs
+must therefore be timed with the netlist and its SPEF, or with that margin.
 
 11. Open and unchecked items
 ============================
@@ -385,34 +414,22 @@ The items below are open or unchecked according to the README's status,
 the list of pending sign-off items and the run records. Their figures are
 given in the README's table of targets against results.
 
-* The top is not signed off. Its ``signoff run`` in the second
-  ``make signoff`` of run R12 gave ``SIGNOFF OPEN``, with routing, DRC, LVS shorts, setup at SS, hold at
-  every corner, output hold on ``ring_out_data`` at FF, clock slew at TT,
-  slew on the ring chain's scan inputs and the top's recorded figures open.
-* Run R12 is the only run that took the top to GDS, on the first outline
-  (464.8 x 154.9 um) and with router violations left. Its hand-off set
-  therefore matches neither this outline nor the current pin-order file.
-  This outline stopped in the second detailed-route iteration of run R15.
-* The gearbox enables that missed setup in run R12 now take their own
-  tile's valid (specification, section 5.1). That change has been taken
-  through the clock tree and one routing iteration (run R15) but not signed
-  off.
-* The static drop on this outline has not been judged (design review
-  table, RV2-3).
-* The top's Vt recovery ECO has not been made, and the top reads the closed
-  tile's views and GDS, not those of the tile's ECO (run R16).
-* The top's Liberty views have not been compared with flat timing. For the
-  tile's views, written the same way, run R12 found setup into the tile 13
-  to 78 ps better than flat timing, so flat timing is the check for paths
-  that cross the tile boundary, and it fails on run R12.
-* The plain hand-off SDC and its check have no run record.
-* Pin access on the current south edge has no recorded result. Run R04
-  reached every pin on its own layer on the first outline.
+* The ring clock's port registers lie 46.7 ps from the ring mean at SS,
+  against 30 ps (run R21). The ``clk`` port registers pass.
+* The Liberty views read hold at the block's outputs more optimistically
+  than the netlist and its SPEF (section 10), and the view has no removal
+  arc for ``ring_rst_n``.
+* Hold margins at the top are thin: +1.8 ps at FF in both modes.
 * The SRAM has a typical Liberty view only, so every figure that rests on it
   carries a 10% derate and is an estimate, and its 2.5 mW is assumed.
 * ASAP7 has no LVS deck, so LVS traces the metal to the cells' pins and
-  extracts no device, and its technology LEF has no antenna rules (run R05).
+  extracts no device, and its technology LEF has no antenna rules.
+* The sign-off deck ran on a sample of the die's windows (115 of 574 at the
+  top in run R21), and markers of 16 rules that stock blocks also break are
+  not judged.
 * The scan shift simulation has zero delay, with both clocks in phase, and
   does not check the order of the flops within a chain.
+* Pin access on the current south edge has no recorded result. Run R04
+  reached every pin on its own layer on the first outline.
 * How the chip's mesh lands on the M9 pins, the chip's drop ahead of the
   feed points and any chip routing over the block have not been tried.

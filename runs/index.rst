@@ -40,6 +40,9 @@ R20   dmap_tile    10e3fca    sign-off     +92.8      0              +13.4      
 R20a  dmap_top     10e3fca    sign-off     +7.3       0              -14.1      0      0      22,228       r20_top_eco
 R20b  dmap_top     (working)  ECO route    +14.5      0              +4.1       0      0                   r20_top_eco
 R20c  dmap_top     (working)  sign-off     +38.8      0              -9.2       0      0      22,240       r20_top_eco
+R21   dmap_top     7fd3dcd    sign-off     +33.1      0              +1.8       0      0      22,372       r21_top_closure
+R21   dmap_tile    (working)  Vt ECO       +61.9      0              +13.4      0      0      849          r21_vt_handoff
+R21   dmap_top     (working)  Vt ECO       +10.6      0              +1.8       0      0      22,372       r21_vt_handoff
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that

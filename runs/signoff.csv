@@ -43,3 +43,19 @@ dmap_top,setup_slack_ns,0.033053
 dmap_top,synth_cells,19805
 dmap_top,timed_endpoints,32124
 dmap_top,wire_length_um,368382
+dmap_top_vt,bench_cycles,2651
+dmap_top_vt,bench_symbols_per_cycle,16
+dmap_top_vt,cell_area_um2,5142.77
+dmap_top_vt,core_area_um2,53297.1
+dmap_top_vt,die_area_um2,54459.1
+dmap_top_vt,excepted_endpoints,956
+dmap_top_vt,exceptions,16
+dmap_top_vt,hold_slack_ns,0.001837
+dmap_top_vt,leakage_kept,0.99786
+dmap_top_vt,max_delays_ns,0.941
+dmap_top_vt,period_ns,0.941
+dmap_top_vt,power_mw,133.988
+dmap_top_vt,setup_slack_ns,0.010624
+dmap_top_vt,synth_cells,19805
+dmap_top_vt,timed_endpoints,32124
+dmap_top_vt,wire_length_um,368382

@@ -4,9 +4,11 @@
 # ============================================================================
 
 # Run as: scripts/handoff_sdc.sh [--modes "func shift"] [--corners "ss tt ff"]
-#   [--out FOLDER] [--plain FOLDER]
+#   [--out FOLDER] [--plain FOLDER] [--build FOLDER] [--tile-vt FOLDER]
 # With --plain, the files dmap_top.MODE.sdc of that folder are checked
-# instead of newly written ones.
+# instead of newly written ones. --build names the top's build folder
+# (6_final.odb and 6_final.spef, default build/dmap_top), and --tile-vt the
+# folder of the tile after its Vt ECO, whose views then time the tiles.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,6 +16,8 @@ modes="func shift"
 corners="ss tt ff"
 out=build/dmap_top/handoff_sdc
 plain=
+top_build=build/dmap_top
+tile_vt=
 
 while [ $# -gt 0 ]; do
   if [ $# -lt 2 ]; then
@@ -25,6 +29,8 @@ while [ $# -gt 0 ]; do
     --corners) corners=$2 ;;
     --out)     out=$2 ;;
     --plain)   plain=$2 ;;
+    --build)   top_build=$2 ;;
+    --tile-vt) tile_vt=$2 ;;
     *) echo "handoff_sdc: unknown option $1" >&2; exit 2 ;;
   esac
   shift 2
@@ -44,7 +50,8 @@ session() {
   local log=$out/logs/$mode.$corner.$role.log
   local sdc=
   [ -n "$plain" ] && sdc=$plain/dmap_top.$mode.sdc
-  env BLOCK=dmap_top BUILD=build/dmap_top MODE=$mode CORNER=$corner ROLE=$role OUT="$out" PLAIN_SDC="$sdc" \
+  env BLOCK=dmap_top BUILD="$top_build" TOP_ODB="$top_build/6_final.odb" TOP_SPEF="$top_build/6_final.spef" \
+    TILE_VT="$tile_vt" MODE=$mode CORNER=$corner ROLE=$role OUT="$out" PLAIN_SDC="$sdc" \
     openroad -no_init -no_splash -threads 2 -exit scripts/handoff_sdc.tcl > "$log" 2>&1
   local status=$?
   grep '^handoff_sdc:' "$log"

@@ -4,7 +4,11 @@
 
 # Run by scripts/handoff_sdc.sh in openroad, from the top of the repository,
 # with MODE, CORNER, ROLE (sourced or plain) and OUT set, and BLOCK and BUILD
-# for the flow library.
+# for the flow library. With TILE_VT set, the tiles are timed with the views
+# of the tile after its Vt ECO in that folder.
+if {[info exists ::env(TILE_VT)] && $::env(TILE_VT) ne ""} {
+  source eco/use_tile_vt.tcl
+}
 source flow/lib/common.tcl
 
 proc setting {name default} {

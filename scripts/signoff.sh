@@ -25,11 +25,20 @@ step_background tile_signoff signoff run signoff/dmap_tile.toml -j "$tile_jobs" 
 # Top
 # ============================================================================
 
-# The top's sign-off reads the tile's run, and runs beside the project checks.
+# The top's sign-off reads the tile's run, and runs beside the tile's Vt ECO
+# and the project checks.
 step top_build         make final-top
-step top_views         make views
 step_wait tile_signoff
 step_background top_signoff signoff run signoff/dmap_top.toml -j "$top_jobs" --out build/signoff/dmap_top
+
+# ============================================================================
+# Vt recovery ECOs
+# ============================================================================
+
+# Each level's ECO starts from its closed database; the top's is timed with
+# the tile's views after the tile's own ECO.
+step vt_tile           make vt-tile
+step_background tile_vt_signoff signoff run signoff/dmap_tile_vt.toml -j "$tile_jobs" --out build/signoff/dmap_tile_vt
 
 # ============================================================================
 # Project checks
@@ -47,7 +56,6 @@ step clock_tile        clock_report dmap_tile
 step clock_top         clock_report dmap_top
 step flat_timing       scripts/flat_timing.sh
 step flat_timing_case  tests/cases/flat_timing/run_case.sh tight_clock tile
-step handoff_sdc_case  tests/cases/handoff_sdc/run_case.sh budget_changed
 step reset_x           scripts/reset_x.sh
 step reset_x_case      tests/cases/reset_x/run_case.sh
 step vt_mix            openroad -python -exit scripts/vt_mix.py build/dmap_tile/6_final.odb build/dmap_top/6_final.odb
@@ -59,11 +67,30 @@ step scan_shift_case   python3 scripts/scan_shift.py --level tile --self-test
 step scan_shift_top    python3 scripts/scan_shift.py --level top
 
 step_wait top_signoff
+step vt_top            make vt-top
+step_wait tile_vt_signoff
+step_background top_vt_signoff signoff run signoff/dmap_top_vt.toml -j "$top_jobs" --out build/signoff/dmap_top_vt
+step vt_mix_eco        openroad -python -exit scripts/vt_mix.py build/dmap_tile_vt/6_final.odb build/dmap_top_vt/6_final.odb
+step flat_timing_eco   scripts/flat_timing.sh --out build/flat_timing/top_vt \
+  --top-netlist build/dmap_top_vt/6_final.v --top-spef build/dmap_top_vt/6_final.spef \
+  --tile-netlist build/dmap_tile_vt/6_final.v --tile-spef build/dmap_tile_vt/6_final.spef
+step_wait top_vt_signoff
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+step views             make views
+step views_check       make views-check
+step handoff_sdc_case  env HANDOFF_BUILD=build/dmap_top_vt HANDOFF_TILE_VT=build/dmap_tile_vt \
+  tests/cases/handoff_sdc/run_case.sh budget_changed build/dmap_top_vt/handoff_sdc
 
 # ============================================================================
 # Tally
 # ============================================================================
 
 echo
-grep -h '^SIGNOFF' $logs/tile_signoff.log $logs/top_signoff.log 2>/dev/null | sed 's/^/  /'
+for name in tile_signoff top_signoff tile_vt_signoff top_vt_signoff; do
+  printf '  %-16s %s\n' "$name" "$(grep -h '^SIGNOFF' $logs/$name.log 2>/dev/null | tail -n 1)"
+done
 tally

@@ -6,7 +6,9 @@
 # Run as: tests/cases/handoff_sdc/run_case.sh budget_changed|preset_dropped|helper_sourced [FOLDER]
 # FOLDER holds the written dmap_top.func.sdc (default build/dmap_top/handoff_sdc).
 # Exits 0 only when scripts/handoff_sdc.sh fails on the edited file, and fails
-# for the reason that the case expects. Each case runs func at SS.
+# for the reason that the case expects. Each case runs func at SS. The check
+# reads the top in HANDOFF_BUILD (default build/dmap_top), with the tile views
+# of HANDOFF_TILE_VT where that is set, as the file was written.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -41,7 +43,8 @@ if cmp -s "$written" "$bad"; then
   exit 2
 fi
 
-if scripts/handoff_sdc.sh --modes func --corners ss --plain "$out/plain" --out "$out/check" > "$out/check.log" 2>&1; then
+if scripts/handoff_sdc.sh --modes func --corners ss --plain "$out/plain" --out "$out/check" \
+    --build "${HANDOFF_BUILD:-build/dmap_top}" --tile-vt "${HANDOFF_TILE_VT:-}" > "$out/check.log" 2>&1; then
   echo "handoff_sdc case $name: the check passed on a bad input"
   exit 1
 fi
