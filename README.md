@@ -22,8 +22,11 @@ rebuilt from committed files), on `dmap_top` (30 checks, run R21, commit
 checks, R21's rebuild of the ECO), and on `dmap_top_vt`, the top after its
 own Vt ECO on the tile's ECO views (30 checks, R21, setup +10.6 ps at SS,
 hold +1.8 ps at FF). The hand-off set (`make views`) is written from
-`dmap_top_vt` (`runs/r21_vt_handoff.rst`). Every figure that rests on the
-SRAM's typical-only model is an estimate.
+`dmap_top_vt` (`runs/r21_vt_handoff.rst`). `signoff run --release` passes
+on all four configurations on the databases of commit 91331a4 (dmap_tile 28
+checks, dmap_tile_vt 29, dmap_top 30, dmap_top_vt 31). No release is
+tagged, because the two misses below are open. Every figure that rests on
+the SRAM's typical-only model is an estimate.
 
 What is open, each in `signoff/pending` or below with its figure and cause:
 
