@@ -351,6 +351,8 @@ views-check: views
 # ============================================================================
 
 # Rebuilds both levels as far as their inputs changed, runs the signoff
-# command on each and then the project's own checks.
+# command on each and then the project's own checks. Phony, since the
+# folder signoff/ would otherwise make the target look up to date.
+.PHONY: signoff
 signoff:
 	@scripts/signoff.sh
