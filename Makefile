@@ -328,14 +328,27 @@ $(top_vt)/views/dmap_top.lef: $(top_vt)/views.hash
 $(top_vt)/views/dmap_top_%.lib: $(top_vt)/views.hash
 	$(call run,dmap_top,views_$*,$(call openroad,dmap_top) eco/vt_top_views.tcl,VIEW=$* VIEW_SOURCE=$(top_vt)/6_final.odb TILE_VT=$(tile_vt),$(top_vt))
 
-# GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints standing alone,
-# pin order and the leakage record
-views: $(top_views) $(top_vt)/6_final.gds
+# Min-analysis companions of the timing models (eco/vt_top_min_views.tcl,
+# scripts/min_view.py), for read_liberty -min beside each corner's view
+min_views := $(foreach corner,ss ff,$(top_vt)/views/dmap_top_$(corner)_min.lib)
+
+$(top_vt)/min_caps/views.hash: $(top_vt)/6_final.odb FORCE
+	$(call refresh,$(call openroad_run,dmap_top),$(top_vt)/6_final.odb flow/lib/views.tcl eco/vt_top_min_views.tcl eco/use_tile_vt.tcl $(call setup_files,dmap_top) $(call sdc_files,dmap_top) $(tile_vt_views))
+
+$(top_vt)/min_caps/views/dmap_top_%.lib: $(top_vt)/min_caps/views.hash
+	$(call run,dmap_top,views_$*,$(call openroad,dmap_top) eco/vt_top_min_views.tcl,VIEW=$* VIEW_SOURCE=$(top_vt)/6_final.odb TILE_VT=$(tile_vt) MIN_CAPS_DIR=$(top_vt)/min_caps/libs_$*,$(top_vt)/min_caps)
+
+$(top_vt)/views/dmap_top_%_min.lib: $(top_vt)/views/dmap_top_%.lib $(top_vt)/min_caps/views/dmap_top_%.lib scripts/min_view.py
+	python3 scripts/min_view.py $(top_vt)/views/dmap_top_$*.lib $(top_vt)/min_caps/views/dmap_top_$*.lib $@ dmap_top_$*_min
+
+# GDS, LEF, Liberty at SS and FF with their min-analysis companions, netlist,
+# SPEF, constraints standing alone, pin order and the leakage record
+views: $(top_views) $(min_views) $(top_vt)/6_final.gds
 	@rm -rf $(handoff) && mkdir -p $(handoff)
 	scripts/handoff_sdc.sh --build $(top_vt) --tile-vt $(tile_vt) --out $(top_vt)/handoff_sdc
 	python3 scripts/leakage_record.py --out $(top_vt)/leakage
 	cp $(top_vt)/6_final.gds $(handoff)/dmap_top.gds
-	cp $(top_vt)/views/dmap_top.lef $(top_vt)/views/dmap_top_ss.lib $(top_vt)/views/dmap_top_ff.lib $(handoff)/
+	cp $(top_vt)/views/dmap_top.lef $(top_vt)/views/dmap_top_ss.lib $(top_vt)/views/dmap_top_ff.lib $(min_views) $(handoff)/
 	cp $(top_vt)/6_final.v $(handoff)/dmap_top.v
 	cp $(top_vt)/6_final.spef $(handoff)/dmap_top.spef
 	cp $(top_vt)/handoff_sdc/dmap_top.func.sdc $(top_vt)/handoff_sdc/dmap_top.shift.sdc flow/dmap_top/pin_order.csv $(handoff)/

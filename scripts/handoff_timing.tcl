@@ -8,13 +8,15 @@
 #
 # Both roles get the same constraints, which name the ports alone: each
 # clock at its port, every data port's input and output delay 0 against its
-# clock, the load of the func constraints on every output and the func
-# mode's case analysis, and no derate, since the model is written without
+# clock, the load of the func constraints on every output, the func mode's
+# case analysis, the design's false hold path from the asynchronous ring
+# reset, and no derate, since the model is written without
 # one (run R20c's model matched the netlist's setup at every data port but
 # the two resets to 1.2 ps without derates, and was 20 to 50 ps apart with
 # them). The netlist role times dmap_top.v with its SPEF and propagated
 # clocks; the model role times an instance of the Liberty cell, whose clock
-# pins carry the block's clock insertion. Each writes, for every data port, the worst setup and
+# pins carry the block's clock insertion, with the corner's view for setup
+# and its min-analysis companion for hold. Each writes, for every data port, the worst setup and
 # hold slack of the paths from or to it, in ps.
 if {[info exists ::env(TILE_VT)] && $::env(TILE_VT) ne ""} {
   source eco/use_tile_vt.tcl
@@ -48,9 +50,15 @@ switch -- $role {
     read_spef $handoff/$design.spef
   }
   model {
+    # The corner's view for the late analysis, its min-analysis companion
+    # (scripts/min_view.py) for the early one
     set lib $handoff/${design}_$corner.lib
-    if {![file exists $lib]} { fail "$lib is missing" }
-    read_liberty $lib
+    set min_lib $handoff/${design}_${corner}_min.lib
+    foreach file [list $lib $min_lib] {
+      if {![file exists $file]} { fail "$file is missing" }
+    }
+    read_liberty -max $lib
+    read_liberty -min $min_lib
     # A wrapper with the netlist's port declarations around one instance
     # The header ends at the first wire; the netlist's body is not read,
     # since a regular expression over it took 28 minutes
@@ -94,6 +102,12 @@ foreach port $held {
   set_case_analysis 0 [get_ports $port]
 }
 set_load 5 [all_outputs]
+
+# ring_rst_n is the ring's asynchronous reset, synchronized on ring_clk. The
+# design's constraints declare its hold false (Hold is meaningless for an
+# asynchronous input that is synchronized), so the view, written from them,
+# has no removal arc for it; both roles take the same exception.
+set_false_path -hold -from [get_ports ring_rst_n]
 
 set data_ports {}
 foreach port [concat [all_inputs] [all_outputs]] {

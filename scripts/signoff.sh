@@ -82,6 +82,7 @@ step_wait top_vt_signoff
 
 step views             make views
 step views_check       make views-check
+step views_check_case  tests/cases/handoff_check/run_case.sh build/handoff build/dmap_tile_vt
 step handoff_sdc_case  env HANDOFF_BUILD=build/dmap_top_vt HANDOFF_TILE_VT=build/dmap_tile_vt \
   tests/cases/handoff_sdc/run_case.sh budget_changed build/dmap_top_vt/handoff_sdc
 

@@ -223,6 +223,21 @@ if {![info exists eco_skew_buffers]} {
   set eco_skew_buffers {clock_balance_*}
 }
 
+# A late group behind a leaf driver that is no balance buffer is moved by the
+# nearest buffer above it on its clock path that drives one load alone and
+# whose name eco_skew_chain matches: the tree builder's insertion-delay
+# buffers. On the routed top of run R21 the first round's split of the slow
+# ring leaf nets moved the ring's inner register groups earlier (ring mean
+# 368.5 to 340.8 ps at SS). The 32 input-data port registers, behind the
+# ring input clock gate, then arrived +45.6 to +46.7 ps after the mean, with
+# a delay buffer of 34 ps alone ahead of the gate, and ring_out_valid and
+# input_valid +33.7 and +35.3 ps, behind a chain of five such buffers on the
+# ungated register tree. Every port register below the buffer is weighed,
+# not only the group's.
+if {![info exists eco_skew_chain]} {
+  set eco_skew_chain {delaybuf_*}
+}
+
 # Instance names of the registers that a data port reaches directly
 proc skew_port_registers {} {
   set found [dict create]
@@ -253,6 +268,44 @@ proc slow_arrival {pin clock} {
 set skew_reconnected {}
 set skew_destroyed {}
 
+# Instance names of the cells that drive a clock pin's net and each net above
+# it, nearest first, up to the port
+proc clock_path_drivers {pin} {
+  set drivers {}
+  set net [$pin net]
+  for {set level 0} {$level < 64 && $net ne "NULL" && $net ne ""} {incr level} {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} break
+    set inst [$driver instance]
+    lappend drivers [get_full_name $inst]
+    set next ""
+    foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] in {A CLK}} { set next $input }
+    }
+    if {$next eq ""} break
+    set net [$next net]
+  }
+  return $drivers
+}
+
+# The insertion-delay buffer that moves a group: the first on the path that
+# eco_skew_chain matches, if it drives one load alone
+proc chain_buffer {drivers} {
+  set block [ord::get_db_block]
+  foreach name [lrange $drivers 1 end] {
+    if {![string match $::eco_skew_chain [lindex [split $name /] end]]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} { return "" }
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != 1} { return "" }
+    return $name
+  }
+  return ""
+}
+
 proc trim_port_skew {} {
   set block [ord::get_db_block]
   set registers [skew_port_registers]
@@ -262,26 +315,54 @@ proc trim_port_skew {} {
     if {![dict exists $latencies $clock]} continue
     set times {}
     set groups [dict create]
+    set paths [dict create]
     dict for {pin corners} [dict get $latencies $clock] {
       if {![dict exists $corners slow]} continue
       set time [expr {[dict get $corners slow] * 1e12}]
       lappend times $time
       if {![dict exists $registers [get_full_name [$pin instance]]]} continue
-      set driver [lindex [get_pins -quiet -of_objects [$pin net] -filter "direction == output"] 0]
-      if {$driver eq ""} continue
-      dict lappend groups [get_full_name [$driver instance]] $time
+      set drivers [clock_path_drivers $pin]
+      if {![llength $drivers]} continue
+      dict lappend groups [lindex $drivers 0] $time
+      dict set paths [get_full_name $pin] [list $time $drivers]
     }
     if {![llength $times]} continue
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set worst 0.0
+    set weighed {}
     dict for {name ports} $groups {
       set latest [expr {[tcl::mathfunc::max {*}$ports] - $mean}]
       set earliest [expr {[tcl::mathfunc::min {*}$ports] - $mean}]
       set worst [expr {max($worst, $latest)}]
       if {$latest <= $::eco_skew_bound} continue
       if {![string match $::eco_skew_buffers $name]} {
-        puts [format "eco: %s port registers behind %s at %+.1f ps, not a balance buffer" $clock $name $latest]
-        continue
+        # The group's clock path, from one of its port registers
+        set chain ""
+        set seen 0
+        dict for {pin entry} $paths {
+          set drivers [lindex $entry 1]
+          if {[lindex $drivers 0] ne $name} continue
+          foreach driver $drivers {
+            if {$driver in $weighed} { set seen 1 }
+          }
+          if {!$seen} { set chain [chain_buffer $drivers] }
+          break
+        }
+        # A group below a buffer that this pass has weighed is left
+        if {$seen} continue
+        if {$chain eq ""} {
+          puts [format "eco: %s port registers behind %s at %+.1f ps, no balance or single-load delay buffer above them" $clock $name $latest]
+          continue
+        }
+        lappend weighed $chain
+        # Every port register below the buffer
+        set below {}
+        dict for {pin entry} $paths {
+          if {$chain in [lindex $entry 1]} { lappend below [expr {[lindex $entry 0] - $mean}] }
+        }
+        set latest [tcl::mathfunc::max {*}$below]
+        set earliest [tcl::mathfunc::min {*}$below]
+        set name $chain
       }
       set inst [$block findInst $name]
       set input [$inst findITerm A]
