@@ -330,15 +330,18 @@ $(top_vt)/views/dmap_top_%.lib: $(top_vt)/views.hash
 
 # Min-analysis companions of the timing models (eco/vt_top_min_views.tcl,
 # scripts/min_view.py), for read_liberty -min beside each corner's view
-min_views := $(foreach corner,ss ff,$(top_vt)/views/dmap_top_$(corner)_min.lib)
+# Static pattern rules, so that the pattern rule of the views above, which
+# matches these names too, is not taken for them
+min_views      := $(foreach corner,ss ff,$(top_vt)/views/dmap_top_$(corner)_min.lib)
+min_caps_views := $(foreach corner,ss ff,$(top_vt)/min_caps/views/dmap_top_$(corner).lib)
 
 $(top_vt)/min_caps/views.hash: $(top_vt)/6_final.odb FORCE
 	$(call refresh,$(call openroad_run,dmap_top),$(top_vt)/6_final.odb flow/lib/views.tcl eco/vt_top_min_views.tcl eco/use_tile_vt.tcl $(call setup_files,dmap_top) $(call sdc_files,dmap_top) $(tile_vt_views))
 
-$(top_vt)/min_caps/views/dmap_top_%.lib: $(top_vt)/min_caps/views.hash
+$(min_caps_views): $(top_vt)/min_caps/views/dmap_top_%.lib: $(top_vt)/min_caps/views.hash
 	$(call run,dmap_top,views_$*,$(call openroad,dmap_top) eco/vt_top_min_views.tcl,VIEW=$* VIEW_SOURCE=$(top_vt)/6_final.odb TILE_VT=$(tile_vt) MIN_CAPS_DIR=$(top_vt)/min_caps/libs_$*,$(top_vt)/min_caps)
 
-$(top_vt)/views/dmap_top_%_min.lib: $(top_vt)/views/dmap_top_%.lib $(top_vt)/min_caps/views/dmap_top_%.lib scripts/min_view.py
+$(min_views): $(top_vt)/views/dmap_top_%_min.lib: $(top_vt)/views/dmap_top_%.lib $(top_vt)/min_caps/views/dmap_top_%.lib scripts/min_view.py
 	python3 scripts/min_view.py $(top_vt)/views/dmap_top_$*.lib $(top_vt)/min_caps/views/dmap_top_$*.lib $@ dmap_top_$*_min
 
 # GDS, LEF, Liberty at SS and FF with their min-analysis companions, netlist,
