@@ -19,7 +19,7 @@ of the hardened tile ``dmap_tile``, the top logic and 16 SRAMs
 (``fakeram7_128x64``). Its ports, their cycle behaviour and the ring
 registers are given in the interface specification.
 
-The top (run R21) and the tile give ``SIGNOFF PASS`` on their closed
+The top (run R22) and the tile give ``SIGNOFF PASS`` on their closed
 databases, and the tile after its Vt recovery ECO as well. The hand-off set
 (section 10) is written from the top after its own Vt ECO. What is open or
 unchecked is listed in section 11.
@@ -180,12 +180,12 @@ This port skew limit is why the top's clock tree is balanced across the
 whole width of the block. The measured port skew is given in the README's
 table of targets against results. The chip's tree must allow for the
 block's insertion delay, which the Liberty views carry. On the routed top
-of run R21, the ``clk`` registers arrive at 450.6 to 498.9 ps at SS (mean
-472.5 ps) and at 261.6 to 296.2 ps at FF (mean 276.7 ps), and the
-``ring_clk`` registers at 283.4 to 413.6 ps at SS (mean 340.8 ps) and at
-169.9 to 244.7 ps at FF (mean 205.5 ps). The port skew is +22.7 ps at SS
-for ``clk`` and +46.7 ps for ``ring_clk``, whose port registers thus miss
-the 30 ps limit at SS (+27.9 ps at FF).
+of run R22, the ``clk`` registers arrive at 451.3 to 498.2 ps at SS (mean
+472.4 ps) and at 262.1 to 296.2 ps at FF (mean 276.7 ps), and the
+``ring_clk`` registers at 284.2 to 390.9 ps at SS (mean 339.4 ps) and at
+171.2 to 234.5 ps at FF (mean 205.6 ps). The port skew is +21.3 ps at SS
+and +15.1 ps at FF for ``clk``, and +21.5 ps and +15.3 ps for
+``ring_clk`` (``scripts/clock_report.tcl``), within the 30 ps limit.
 
 6. Resets
 =========
@@ -202,7 +202,7 @@ enables. The release is timed as recovery and removal at the first two
 flops, and the assertion through their clear pins to the third. The
 constraints enable these arcs with the OpenSTA variable
 ``sta_preset_clear_arcs_enabled``, and another timer needs its own setting
-to time them, as the header of the hand-off SDC states. Run R21's sign-off
+to time them, as the header of the hand-off SDC states. Run R22's sign-off
 passed recovery and removal at SS, TT and FF. In ``shift``, where
 ``test_mode`` bypasses the synchronizer, ``rst_n`` also reaches the third
 flop through the bypass gate, and that hold path is timed and met as well.
@@ -306,10 +306,10 @@ top, feed points to tile pins and cells  2.0%     given in the README's table of
                                                   against results
 ======================================== ======== ======================================
 
-Run R21 measured 1.77% on ``VDD`` and 1.56% on ``VSS`` at the top, fed
+Run R22 measured 1.77% on ``VDD`` and 1.56% on ``VSS`` at the top, fed
 over the 19 M9 pin shapes of each rail, against the 2.0% share. Each SRAM
 is taken as 2.5 mW. The analysis is static, and no share is given for the
-chip's grid ahead of the feed points. Run R21 measured 134.3 mW on the
+chip's grid ahead of the feed points. Run R22 measured 134.3 mW on the
 workload at TT, 115.1 mW of it in the SRAMs and tiles (an estimate, since
 the SRAM's power is assumed).
 
@@ -328,7 +328,7 @@ Chain   Clock        Input (west)     Output (east)     Path
                                                         alternating edges
 ======= ============ ================ ================= ==========================
 
-Run R21 counted 13,092 elements in the nine chains, 1,143 of them on the
+Run R22 counted 13,092 elements in the nine chains, 1,143 of them on the
 ring chain, and shifted every chain in simulation. The ring chain
 alternates rising-edge and falling-edge flops, and each of the 251 hops left
 between two rising-edge flops takes a falling-edge lockup flop
@@ -351,27 +351,45 @@ test patterns and no fault coverage figure.
 after its Vt recovery ECO (``build/dmap_top_vt``), which holds the tile
 after its own Vt ECO, as listed below.
 
-============================================== ==========================================================
-View                                           How it is made
-============================================== ==========================================================
-``dmap_top.gds``                               streamed by KLayout from the ECO's final database with the
-                                               kit's cell GDS and the ECO tile's GDS, with the SRAMs as
-                                               empty cells, because their model has no layout
-``dmap_top.lef``                               abstract of the same database, occupied layers bloated
-``dmap_top_ss.lib``, ``dmap_top_ff.lib``       timing model of one corner a session, from the ``func``
-                                               constraints without a driving cell, on the extracted
-                                               parasitics read back as SPEF
-``dmap_top.v``                                 final netlist, scan chains stitched
-``dmap_top.spef``                              the flow's own extraction of the final database
-``dmap_top.func.sdc``, ``dmap_top.shift.sdc``  plain SDC of each mode, written by ``scripts/handoff_sdc.tcl``
-``pin_order.csv``                              the committed pin-order file
-``dmap_top.leakage.csv``                       TT leakage of each level and of the block before and after
-                                               the Vt ECOs, by ``scripts/leakage_record.py``
-============================================== ==========================================================
+================================================== ==========================================================
+View                                               How it is made
+================================================== ==========================================================
+``dmap_top.gds``                                   streamed by KLayout from the ECO's final database with the
+                                                   kit's cell GDS and the ECO tile's GDS, with the SRAMs as
+                                                   empty cells, because their model has no layout
+``dmap_top.lef``                                   abstract of the same database, occupied layers bloated
+``dmap_top_ss.lib``, ``dmap_top_ff.lib``           timing model of one corner a session, from the ``func``
+                                                   constraints without a driving cell, on the extracted
+                                                   parasitics read back as SPEF
+``dmap_top_ss_min.lib``, ``dmap_top_ff_min.lib``   min-analysis companion of each corner's model, for
+                                                   ``read_liberty -min`` beside it: the model written again
+                                                   on library copies with every pin capacitance range closed
+                                                   to its low end (``eco/vt_top_min_views.tcl``), whose
+                                                   output arcs ``scripts/min_view.py`` takes into a copy of
+                                                   the corner's model
+``dmap_top.v``                                     final netlist, scan chains stitched
+``dmap_top.spef``                                  the flow's own extraction of the final database
+``dmap_top.func.sdc``, ``dmap_top.shift.sdc``      plain SDC of each mode, written by ``scripts/handoff_sdc.tcl``
+``pin_order.csv``                                  the committed pin-order file
+``dmap_top.leakage.csv``                           TT leakage of each level and of the block before and after
+                                                   the Vt ECOs, by ``scripts/leakage_record.py``
+================================================== ==========================================================
 
 The driving cell is removed from the constraints for the Liberty views,
 because the timing model would add the clock driver's delay to every arc.
 There is no Liberty view at TT and none for ``shift``.
+
+A timing model gives each clock-to-output arc one table, from the late
+analysis. The cell libraries give every input pin a capacitance range, and
+the early analysis loads each net with the low end of it, so the block's
+outputs arrive earlier in a hold analysis of the netlist than the corner's
+model says: by 4.7 to 17.9 ps at FF and 8.4 to 38.2 ps at SS on run R22's
+views (``scripts/min_view.py``). The ``_min`` companions carry those earlier arrivals (each table
+entry the lower of the two models'), and are the same as the corner's
+model in every constraint arc and in the clock-tree arcs. Read each
+corner's model with ``read_liberty -max`` and its companion with
+``read_liberty -min``; with the model alone, hold at the block's outputs
+reads too high by the figures above.
 
 The plain SDC is written by ``scripts/handoff_sdc.tcl``, which
 ``scripts/handoff_sdc.sh`` runs in OpenROAD. At SS it reads the top and its
@@ -392,20 +410,24 @@ source picks there.
 would: KLayout reads the GDS and the LEF and compares the top cell's outline
 with the macro's and the LEF's pins with the netlist's ports
 (``scripts/handoff_layout.py``); ``sta`` then times each Liberty view in a
-wrapper and the netlist with its SPEF under the same constraints, which name
-the ports alone (each clock at its port, every data port at 0 against its
-clock, 5 fF on every output, no derate), and compares the worst setup and
-hold slack of every data port (``scripts/handoff_timing.tcl``,
-``scripts/handoff_compare.py``). A model that reads a port's slack more
-than 5 ps higher than the netlist fails the check. Its bad-input case
-(``tests/cases/handoff_check/run_case.sh``) loosens one input's setup arc
-by 100 ps and must fail on that port. The results on run R21's set are in
-``runs/r21_vt_handoff.rst``: the GDS and LEF agree, setup agrees within
-1.1 ps at every data port but the two resets, where the model is
-pessimistic, and the model reads hold at the outputs more optimistically than the
-netlist, by up to 17.6 ps at FF and 37.9 ps at SS. The views carry no derate: the
-chip's derates apply to them as to any cell. Hold at the block's outputs
-must therefore be timed with the netlist and its SPEF, or with that margin.
+wrapper, with its ``_min`` companion read by ``read_liberty -min``, and the
+netlist with its SPEF under the same constraints, which name the ports
+alone (each clock at its port, every data port at 0 against its clock, 5 fF
+on every output, the design's false hold path from ``ring_rst_n``, no
+derate), and compares the worst setup and hold slack of every data port
+(``scripts/handoff_timing.tcl``, ``scripts/handoff_compare.py``). A model
+that reads a port's slack more than 5 ps higher than the netlist fails the
+check. Its bad-input case (``tests/cases/handoff_check/run_case.sh``)
+loosens one input's setup arc by 100 ps in the SS view and delays one
+output's arcs by 20 ps in the SS companion, and must fail on both ports.
+On run R22's set the GDS and LEF agree (outline, 1,119 pins), and at SS
+and FF every data port's setup agrees within 1.12 ps, and its hold reads
+0 to 1.20 ps below the netlist's, never optimistic; at the two resets the model
+is pessimistic in setup (by 497.3 ps at ``ring_rst_n`` and 164.6 ps at
+``rst_n`` at SS). The views carry no derate: the chip's derates apply to them
+as to any cell. ``ring_rst_n`` has no removal arc, because the design's
+constraints declare its hold false; the chip must treat it as asynchronous
+(section 6.2).
 
 11. Open and unchecked items
 ============================
@@ -414,18 +436,20 @@ The items below are open or unchecked according to the README's status,
 the list of pending sign-off items and the run records. Their figures are
 given in the README's table of targets against results.
 
-* The ring clock's port registers lie 46.7 ps from the ring mean at SS,
-  against 30 ps (run R21). The ``clk`` port registers pass.
-* The Liberty views read hold at the block's outputs more optimistically
-  than the netlist and its SPEF (section 10), and the view has no removal
-  arc for ``ring_rst_n``.
-* Hold margins at the top are thin: +1.8 ps at FF in both modes.
+* Hold margins at the top are thin: +1.7 ps at FF in both modes (run
+  R22).
+* A Liberty view read without its ``_min`` companion reads hold at the
+  block's outputs too high (section 10).
+* The tile's own views have no min-analysis companion, so the top's
+  analysis with those views can read hold on paths launched at a tile's
+  outputs up to 8.8 ps too high; flat timing of both netlists passes
+  (run R22).
 * The SRAM has a typical Liberty view only, so every figure that rests on it
   carries a 10% derate and is an estimate, and its 2.5 mW is assumed.
 * ASAP7 has no LVS deck, so LVS traces the metal to the cells' pins and
   extracts no device, and its technology LEF has no antenna rules.
 * The sign-off deck ran on a sample of the die's windows (115 of 574 at the
-  top in run R21), and markers of 16 rules that stock blocks also break are
+  top in run R22), and markers of 16 rules that stock blocks also break are
   not judged.
 * The scan shift simulation has zero delay, with both clocks in phase, and
   does not check the order of the flops within a chain.

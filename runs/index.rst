@@ -43,6 +43,10 @@ R20c  dmap_top     (working)  sign-off     +38.8      0              -9.2       
 R21   dmap_top     7fd3dcd    sign-off     +33.1      0              +1.8       0      0      22,372       r21_top_closure
 R21   dmap_tile    (working)  Vt ECO       +61.9      0              +13.4      0      0      849          r21_vt_handoff
 R21   dmap_top     (working)  Vt ECO       +10.6      0              +1.8       0      0      22,372       r21_vt_handoff
+R22   dmap_tile    5efa03a    sign-off     +92.8      0              +13.4      0      0      841.7        r22_clean_signoff
+R22   dmap_top     5efa03a    sign-off     +33.7      0              +1.7       0      0      22,371       r22_clean_signoff
+R22   dmap_tile    5efa03a    Vt ECO       +61.9      0              +13.4      0      0      849          r22_clean_signoff
+R22   dmap_top     5efa03a    Vt ECO       +12.9      0              +1.9       0      0      22,371       r22_clean_signoff
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that

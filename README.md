@@ -8,42 +8,66 @@ symbol into 512-bit beats for the FEC through 16 SRAMs. It is built as eight
 instances of one hardened tile (`dmap_tile`, two lanes each) under the top
 level `dmap_top`, with a register ring on its own clock.
 
-![Signed-off top level](runs/r21_top_final.png)
+![Signed-off top level](runs/r22_top_final.png)
 
-The signed-off top (run R21, commit 7fd3dcd): tiles in blue above the band,
-SRAM pairs in orange, standard cells in grey and the south pins in red. The
-routed tile is in `runs/r05_tile_routed.png`.
+The signed-off top (run R22, a clean build of commit 5efa03a): tiles in
+blue above the band, SRAM pairs in orange, standard cells in grey and the
+south pins in red. The routed tile is in `runs/r05_tile_routed.png`.
 
 ## Status
 
-`signoff run` gives **`SIGNOFF PASS`** on `dmap_tile` (28 checks, run R20,
-rebuilt from committed files), on `dmap_top` (30 checks, run R21, commit
-7fd3dcd) and on `dmap_tile_vt`, the tile after its Vt recovery ECO (29
-checks, R21's rebuild of the ECO), and on `dmap_top_vt`, the top after its
-own Vt ECO on the tile's ECO views (30 checks, R21, setup +10.6 ps at SS,
-hold +1.8 ps at FF). The hand-off set (`make views`) is written from
-`dmap_top_vt` (`runs/r21_vt_handoff.rst`). `signoff run --release` passes
-on all four configurations on the databases of commit 91331a4 (dmap_tile 28
-checks, dmap_tile_vt 29, dmap_top 30, dmap_top_vt 31). No release is
-tagged, because the two misses below are open. Every figure that rests on
-the SRAM's typical-only model is an estimate.
+Run R22 is `make signoff` in a fresh clone with an empty build folder
+(`runs/r22_clean_signoff.rst`). Its first invocation, on commit 5efa03a,
+built both levels and both Vt ECOs and gave **`SIGNOFF PASS`** on
+`dmap_tile` (27 checks; the clone had no lock to compare, which the
+`--release` run below did), `dmap_top` (30 checks, setup +33.7 ps at SS,
+hold +1.7 ps at FF in both modes), `dmap_tile_vt` (29) and `dmap_top_vt`
+(31, setup +12.9 ps, hold +1.9 ps), and passed every project check up to
+the hand-off views, which failed on a pattern-rule fault of the Makefile.
+After its fix (commit d83f370) a second `make signoff` in the same clone,
+pulled to that commit, rebuilt nothing but the views and ran every
+sign-off and check again: 27 steps passed and none failed, with
+`SIGNOFF PASS` on `dmap_tile` (28 checks, lock compared), `dmap_top` (30),
+`dmap_tile_vt` (29) and `dmap_top_vt` (31). `signoff run --release` passes on all four configurations on
+R22's databases (dmap_tile 28 checks, dmap_tile_vt 29, dmap_top 30,
+dmap_top_vt 31). The hand-off set (`make views`) is written
+from `dmap_top_vt`. Every figure that rests on the SRAM's typical-only
+model is an estimate. No sign-off item is pending.
 
-What is open, each in `signoff/pending` or below with its figure and cause:
+This is release 1.0, tagged `v1.0`. The tagged commit differs from d83f370
+only in this README, `doc/`, `runs/` and the removal of `signoff/pending`,
+whose two rows R22 closed; no build stage reads these.
 
-* The ring clock's port-register skew in the clock report is +46.7 ps at SS
-  (+27.9 ps at FF) against the specification's 30 ps. The clk figure passes
-  (+22.7 ps at SS). The repair stage's split of slow ring leaf nets moved the
-  ring's inner registers earlier, and the ring's port registers hang on a
-  gated branch with no leaf-balance buffer to take out (`runs/r21_top_closure.rst`).
-* The hand-off Liberty views read hold at the block's outputs 4.5 to
-  17.6 ps more optimistically at FF than the netlist with its SPEF (up to
-  37.9 ps at SS), and have no removal arc for `ring_rst_n`; setup agrees
-  within 1.1 ps. `make views-check` therefore fails, and output hold at the
-  chip must be timed with the netlist and SPEF (integration notes, section
-  10).
-* Hold margins are thin: +1.8 ps at FF in both modes at the top, and the
-  flow's repair stage keeps a 5 ps hold margin inside the band and 12 ps on
-  port paths.
+R22 closes the two misses that R21 left:
+
+* Port-register skew (`scripts/clock_report.tcl`): `clk` +21.3 ps at SS
+  and +15.1 ps at FF, `ring_clk` +21.5 and +15.3 ps, against the
+  specification's 30 ps. The repair stage now removes the single-load
+  insertion-delay buffer ahead of a late port group that has no
+  leaf-balance buffer (R21: `ring_clk` +46.7 ps at SS).
+* The hand-off views check (`make views-check`): each Liberty view now has
+  a min-analysis companion (`dmap_top_ss_min.lib`, `dmap_top_ff_min.lib`,
+  for `read_liberty -min`), since the timing model gives each output arc
+  the late analysis's delays, 4.7 to 17.9 ps later than the early
+  analysis at FF on R21's views. On R22's set the check passes at SS and
+  FF: setup agrees within 1.12 ps, and hold reads 0 to 1.20 ps below the
+  netlist's, never optimistic.
+
+What is open or weak, each with its figure:
+
+* Hold margins are thin: +1.7 ps at FF in both modes at the top (sign-off
+  and flat timing), with the repair stage's 5 ps hold margin inside the
+  band and 12 ps on port paths.
+* The tile's views have no min-analysis companion. A probe on R21's tile
+  after its Vt ECO found its output arcs 3.8 to 8.8 ps later than the early
+  analysis at FF, so the top's flow and its sign-off, which time the tiles
+  with those views, can read hold on paths launched at a tile's outputs up
+  to 8.8 ps high. Flat timing, which times the tiles' netlists, passes
+  (hold +1.7 ps at FF).
+* The tile's rebuild repeats its netlist but not its database exactly: in
+  R22 two scan-out buffers were created in the other order and some
+  extracted capacitances differ in the fifth digit from the kept build.
+* `eco/vt_top.tcl` and `eco/vt_tile.tcl` still share about 50 lines.
 
 Rows of the table below that name R12 or earlier have not been measured
 again.
@@ -51,35 +75,35 @@ again.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols a cycle | 16.00 | bench `workload`, `signoff --only bench` |
-| Label latency | at most 8 cycles | 6 registers on every path of the final netlists | R21, `scripts/label_latency.py`, bench |
+| Label latency | at most 8 cycles | 6 registers on every path of the final netlists | R22, `scripts/label_latency.py`, bench |
 | LLRs | bit-exact with the model | bit-exact, 2,048 model vectors | bench `vectors`, `scales` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, both levels |
-| Tile setup at SS, func | WNS >= 0 at 941 ps | +92.8 ps, routed and extracted | R20 (commit 10e3fca) |
-| Tile hold at FF | met | +13.4 ps (sign-off); +13.4 ps flat | R20; flat R12, `scripts/flat_timing.sh --level tile` |
-| Tile static IR drop | 1.0% | 0.25% | R05 |
-| Tile DRC, LVS, routing | clean | clean, 0 router violations | R20 |
-| Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | R20, `scripts/scan_shift.py --level tile` |
-| Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,092 elements, pass | R21, `scripts/scan_shift.py --level top` |
-| Top setup at SS, func | WNS >= 0 at 941 ps | +33.1 ps (sign-off), +19.0 ps flat | R21 (commit 7fd3dcd) |
-| Top hold | met at SS and FF | +1.8 ps at FF in func and shift (sign-off); flat +1.8 ps func, +4.2 ps shift | R21 |
-| Flat timing, both netlists and SPEF | passes at SS and FF, both modes | pass | R21, `scripts/flat_timing.sh` |
-| Top port-register skew | 30 ps against the mean | clk +22.7 / +15.8 ps, ring_clk +46.7 / +27.9 ps (SS / FF) | R21, `scripts/clock_report.tcl` |
-| Top clock slew at TT | at most 60 ps | 42.8 ps | R21 |
-| Top slew at SS | at most 320 ps | 283.4 ps | R21 |
-| Top static IR drop | 2.0% | 1.77% (VDD), 1.56% (VSS) | R21 |
-| Top DRC, LVS, routing | clean | clean: 0 router violations, DRC and LVS pass | R21 |
-| Top outline | 3:1, long side south, at most 55,000 um2 | 404.2 x 134.7 um (3.00), 54,459 um2 | R21 |
-| Placed cells | about 204,000 in the plan | tile 6,204, top 29,921, block 79,553 (fill, decap and taps aside); the plan assumed 24,000 cells a tile, and the tile synthesizes to 5,673 | R21, R01 |
-| Power on the workload at TT | | 134.3 mW, 115.1 mW of it in the SRAMs and tiles (estimate) | R21 |
+| Tile setup at SS, func | WNS >= 0 at 941 ps | +92.8 ps, routed and extracted | R22 (commit 5efa03a) |
+| Tile hold at FF | met | +13.4 ps (sign-off); +13.4 ps flat | R22; flat R12, `scripts/flat_timing.sh --level tile` |
+| Tile static IR drop | 1.0% | 0.25% | R22 |
+| Tile DRC, LVS, routing | clean | clean, 0 router violations | R22 |
+| Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | R22, `scripts/scan_shift.py --level tile` |
+| Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,092 elements, pass | R22, `scripts/scan_shift.py --level top` |
+| Top setup at SS, func | WNS >= 0 at 941 ps | +33.7 ps (sign-off), +20.2 ps flat | R22 (commit 5efa03a) |
+| Top hold | met at SS and FF | +1.7 ps at FF in func and shift (sign-off); flat +1.7 ps func, +11.1 ps shift | R22 |
+| Flat timing, both netlists and SPEF | passes at SS and FF, both modes | pass | R22, `scripts/flat_timing.sh` |
+| Top port-register skew | 30 ps against the mean | clk +21.3 / +15.1 ps, ring_clk +21.5 / +15.3 ps (SS / FF) | R22, `scripts/clock_report.tcl` |
+| Top clock slew at TT | at most 60 ps | 42.8 ps | R22 |
+| Top slew at SS | at most 320 ps | 286.7 ps | R22 |
+| Top static IR drop | 2.0% | 1.77% (VDD), 1.56% (VSS) | R22 |
+| Top DRC, LVS, routing | clean | clean: 0 router violations, DRC and LVS pass | R22 |
+| Top outline | 3:1, long side south, at most 55,000 um2 | 404.2 x 134.7 um (3.00), 54,459 um2 | R22 |
+| Placed cells | about 204,000 in the plan | tile 6,204, top 29,888, block 79,520 (fill, decap and taps aside); the plan assumed 24,000 cells a tile, and the tile synthesizes to 5,673 | R22, R01 |
+| Power on the workload at TT | | 134.3 mW, 115.1 mW of it in the SRAMs and tiles (estimate) | R22 |
 | Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths (R07); ring registers' FF hold +26.4 ps routed | R07, R12 |
 | SRAM clock advance at FF (DR-07) | at least 60 ps | 67 to 145 ps routed, SRAM input hold +37.9 ps | R12 |
 | Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
 | Channels between tiles | at most 10 um | 9.98 um | R04 |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
-| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top level after its ECO RVT 89.1%, SLVT 0.4% (all cells of the top level) | R21, `scripts/vt_mix.py` |
-| TT leakage before and after the Vt ECOs | does not rise | tile 1.638 to 1.083 uW (-33.9%), top cells 19.318 to 14.856 uW (-23.1%), block 2,094.8 to 2,085.9 uW (-0.4%, SRAM estimate) | R21, `scripts/leakage_record.py` |
-| Flat timing of the ECO netlists | passes | func setup +10.6 ps, hold +1.8 ps; shift hold +13.4 ps at FF | R21 |
-| Hand-off views opened as a user would | GDS, LEF and Liberty agree with the netlist | GDS and LEF agree; Liberty setup within 1.1 ps, output hold up to 17.6 ps optimistic at FF: FAIL | R21, `scripts/handoff_check.sh` |
+| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top level after its ECO RVT 89.1%, SLVT 0.4% (all cells of the top level) | R22, `scripts/vt_mix.py` |
+| TT leakage before and after the Vt ECOs | does not rise | tile 1.638 to 1.083 uW (-33.9%), top cells 19.277 to 14.869 uW (-22.9%), block 2,094.8 to 2,085.9 uW (-0.4%, SRAM estimate) | R22, `scripts/leakage_record.py` |
+| Flat timing of the ECO netlists | passes | func setup +10.5 ps, hold +1.9 ps; shift hold +12.5 ps at FF | R22 |
+| Hand-off views opened as a user would | GDS, LEF and Liberty agree with the netlist | GDS and LEF agree (outline, 1,119 pins); each Liberty view with its min-analysis companion: setup within 1.12 ps, hold 0 to 1.20 ps pessimistic (SS, FF): PASS | R22, `scripts/handoff_check.sh` |
 
 ## Layout of the repository
 
@@ -128,22 +152,26 @@ and SPEFs at SS and FF, the four-state reset check, Vt mix, layout targets,
 label latency and the clock report, each with its bad-input case. It then
 runs the top's Vt ECO on the tile's ECO views, signs off `dmap_tile_vt` and
 `dmap_top_vt`, times the ECO netlists flat, writes the hand-off views and
-opens them as a user would. From an empty build folder the top's route and
-repair stage take about two and a half hours at 8 threads, and each top
-sign-off about half an hour. It runs outside CI; its logs are in
+opens them as a user would, with the bad-input cases of the views check and
+of the plain SDC. From an empty build folder, run R22's first invocation
+took 3 hours 28 minutes up to the hand-off views: the tile's build 11
+minutes, the top's 2 hours 26 minutes at 8 threads (detailed route 41
+minutes, repair stage 89 minutes), each top sign-off about 15 minutes. It runs outside CI; its logs are in
 `build/signoff_checks/`.
 
     make views
 
 writes the hand-off set to `build/handoff/` from the top after its Vt ECO:
 GDS, LEF, Liberty at SS and FF (one corner a session, from constraints
-without a driving cell), netlist, SPEF, both SDC files, the pin-order file
-and the TT leakage record. The SDC files are plain SDC, written by
+without a driving cell) with a min-analysis companion of each
+(`dmap_top_ss_min.lib`, `dmap_top_ff_min.lib`, for `read_liberty -min`;
+`eco/vt_top_min_views.tcl`, `scripts/min_view.py`), netlist, SPEF, both SDC
+files, the pin-order file and the TT leakage record. The SDC files are plain SDC, written by
 `scripts/handoff_sdc.sh` from the constraints with every port budget
 resolved on the routed layout, and each is read back and timed against its
 source at SS, TT and FF. `make views-check` reads the GDS and LEF back in
-KLayout and times each Liberty view against the netlist and SPEF
-(`scripts/handoff_check.sh`).
+KLayout and times each Liberty view, with its companion for hold, against
+the netlist and SPEF (`scripts/handoff_check.sh`).
 
 Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
 `make views-tile`, `make vt-tile` (the tile's Vt recovery ECO into
@@ -152,5 +180,6 @@ Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
 repair stage on the routed top), `make final-top`, `make vt-top` (the top's
 Vt ECO into `build/dmap_top_vt/`), `make signoff-top-vt` and
 `make leakage-record`. Each block runs at a fixed thread count (tile 4,
-top 8), so a rebuild repeats exactly. `build/` may be a link to a cache
+top 8). In run R22 the tile's rebuild repeated its netlist exactly, but not
+its database (see Status). `build/` may be a link to a cache
 folder; every result is rebuilt from committed files.
