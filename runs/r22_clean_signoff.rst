@@ -184,7 +184,9 @@ moved all 2,324 clock-cell tries back (clock arrival;
 ``signoff run --release`` on the same build, each with its own ``--out``:
 dmap_tile ``SIGNOFF PASS`` (28 checks, lock 2 of 2), dmap_tile_vt
 ``SIGNOFF PASS`` (29), dmap_top ``SIGNOFF PASS`` (30), dmap_top_vt
-``SIGNOFF PASS`` (31).
+``SIGNOFF PASS`` (31). The same four ran again from the repository at
+commit dfdedbb, with ``signoff/pending`` removed, on R22's build: the same
+verdicts and check counts, the lock compared in each.
 
 Second invocation (commit d83f370)
 ----------------------------------

@@ -30,7 +30,7 @@ sign-off and check again: 27 steps passed and none failed, with
 `SIGNOFF PASS` on `dmap_tile` (28 checks, lock compared), `dmap_top` (30),
 `dmap_tile_vt` (29) and `dmap_top_vt` (31). `signoff run --release` passes on all four configurations on
 R22's databases (dmap_tile 28 checks, dmap_tile_vt 29, dmap_top 30,
-dmap_top_vt 31). The hand-off set (`make views`) is written
+dmap_top_vt 31), from the clone and again from commit dfdedbb. The hand-off set (`make views`) is written
 from `dmap_top_vt`. Every figure that rests on the SRAM's typical-only
 model is an estimate. No sign-off item is pending.
 
