@@ -34,7 +34,7 @@ dmap_top_vt 31), from the clone and again from commit dfdedbb. The hand-off set 
 from `dmap_top_vt`. Every figure that rests on the SRAM's typical-only
 model is an estimate. No sign-off item is pending.
 
-This is release 1.0, tagged `v1.0`. The tagged commit differs from d83f370
+This is release 1.0 (see Releases below). Its commit differs from d83f370
 only in this README, `doc/`, `runs/` and the removal of `signoff/pending`,
 whose two rows R22 closed; no build stage reads these.
 
@@ -104,6 +104,18 @@ again.
 | TT leakage before and after the Vt ECOs | does not rise | tile 1.638 to 1.083 uW (-33.9%), top cells 19.277 to 14.869 uW (-22.9%), block 2,094.8 to 2,085.9 uW (-0.4%, SRAM estimate) | R22, `scripts/leakage_record.py` |
 | Flat timing of the ECO netlists | passes | func setup +10.5 ps, hold +1.9 ps; shift hold +12.5 ps at FF | R22 |
 | Hand-off views opened as a user would | GDS, LEF and Liberty agree with the netlist | GDS and LEF agree (outline, 1,119 pins); each Liberty view with its min-analysis companion: setup within 1.12 ps, hold 0 to 1.20 ps pessimistic (SS, FF): PASS | R22, `scripts/handoff_check.sh` |
+
+## Releases
+
+Each release is identified by its commit on `main`. Git tags are not kept
+with the repository, so this table, not a tag, names the release.
+
+| Release | Commit | Date | Signed off by | Changes |
+|---|---|---|---|---|
+| 1.0 | 74abbcb | 2026-12-23 | R22 (`runs/r22_clean_signoff.rst`): `make signoff` from an empty build, `signoff run --release` on all four configurations | First release: both levels and both Vt ECOs `SIGNOFF PASS`, hand-off views with min-analysis companions |
+
+To rebuild a release, check out its commit and run `make signoff` with an
+empty `build/`.
 
 ## Layout of the repository
 
