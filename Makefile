@@ -230,7 +230,7 @@ tile_vt_views := $(tile_vt)/views/dmap_tile.lef $(foreach corner,ss tt ff,$(tile
 # The closed tile is taken as it stands: its stages are not targets here, so
 # the ECO never rebuilds them.
 $(tile_vt)/eco.hash: FORCE
-	$(call refresh,$(call openroad_run,dmap_tile),$(tile)/6_final.odb $(tile)/6_final.spef eco/vt_tile.tcl flow/lib/corners.tcl $(call clock_files,dmap_tile) $(call sdc_files,dmap_tile))
+	$(call refresh,$(call openroad_run,dmap_tile),$(tile)/6_final.odb $(tile)/6_final.spef eco/vt_tile.tcl eco/vt_common.tcl signoff/dmap_tile_vt.toml flow/lib/corners.tcl $(call clock_files,dmap_tile) $(call sdc_files,dmap_tile))
 
 # The finish stage takes the swapped database as its repaired one
 $(tile_vt)/5_3_eco.odb: $(tile_vt)/eco.hash
@@ -278,7 +278,7 @@ top_vt := build/dmap_top_vt
 # the ECO never rebuilds them. It is timed against the views of the tile
 # after the tile's own ECO, and the finish stage streams that tile's GDS.
 $(top_vt)/eco.hash: $(tile_vt_views) FORCE
-	$(call refresh,$(call openroad_run,dmap_top),$(top)/6_final.odb $(top)/6_final.spef eco/vt_top.tcl flow/lib/corners.tcl $(call clock_files,dmap_top) $(call sdc_files,dmap_top) $(tile_vt_views))
+	$(call refresh,$(call openroad_run,dmap_top),$(top)/6_final.odb $(top)/6_final.spef eco/vt_top.tcl eco/vt_common.tcl signoff/dmap_top_vt.toml flow/lib/corners.tcl $(call clock_files,dmap_top) $(call sdc_files,dmap_top) $(tile_vt_views))
 
 $(top_vt)/5_3_eco.odb: $(top_vt)/eco.hash
 	$(call run,dmap_top,eco,$(call openroad,dmap_top) eco/vt_top.tcl,ECO_START=$(top) TILE_VIEWS=$(tile_vt)/views,$(top_vt))

@@ -45,9 +45,8 @@ check_tile_views
 # Settings
 # ============================================================================
 
-# Flavours from the lowest leakage up (BUFx2 at TT: 139, 1,365, 13,667 pW)
-set flavours        {RVT LVT SLVT}
-array set flavour_of {R RVT L LVT SL SLVT}
+set vt_config       signoff/dmap_top_vt.toml
+source eco/vt_common.tcl
 
 # A data cell joins the first round's batch only with this much setup slack
 # above the margin. Cells nearer the margin are tried one at a time.
@@ -63,24 +62,6 @@ set arrival_budget  2.0
 # Procedures
 # ============================================================================
 
-proc flavour {inst} {
-  regexp {_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> tag
-  return $::flavour_of($tag)
-}
-
-# The same cell in another flavour, or "" where the kit has none
-proc master_in {inst vt} {
-  regsub {_ASAP7_75t_\w+$} [get_property $inst ref_name] _ASAP7_75t_$::vt_lef_tag($vt) name
-  if {![llength [get_lib_cells -quiet */$name]]} {
-    return ""
-  }
-  return $name
-}
-
-proc set_flavour {inst vt} {
-  replace_cell $inst [master_in $inst $vt]
-}
-
 # Buffers, inverters and gates on the tree, and its dummy loads, as STA
 # propagates the clocks rather than by the nets' signal type
 proc clock_cell {inst} {
@@ -94,26 +75,6 @@ proc clock_cell {inst} {
     }
   }
   return $on_clock
-}
-
-proc drives_nothing {inst} {
-  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc cell_slack {inst} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $inst] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
 }
 
 # Clock pins of the registers, the tiles and the SRAMs
@@ -136,19 +97,6 @@ proc arrivals {} {
     lappend times [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
   }
   return $times
-}
-
-proc arrival_move {} {
-  set worst 0.0
-  foreach now [arrivals] then $::start_arrivals {
-    set worst [expr {max($worst, abs($now - $then))}]
-  }
-  return $worst
-}
-
-# A swap leaves fanout as it was, so only slew and load are counted
-proc electrical_violations {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
 # Hold endpoints under the margin at one corner, with their slack
@@ -209,42 +157,6 @@ proc violation {clock} {
   return ""
 }
 
-proc leakage {} {
-  lindex [sta::design_power [sta::find_scene slow]] 2
-}
-
-# Moves and reasons of one round
-proc note {round direction from to reason} {
-  set key [list $round $direction $from $to $reason]
-  if {![info exists ::moves($key)]} {
-    set ::moves($key) 0
-    lappend ::move_keys $key
-  }
-  incr ::moves($key)
-}
-
-# Each cell alone to the lowest flavour that keeps every bound, trying the
-# lowest first. A trial that breaks a bound is moved back at once.
-proc single_round {round cells clock} {
-  foreach inst $cells {
-    set from [flavour $inst]
-    foreach vt $::flavours {
-      if {$vt eq $from} break
-      if {[master_in $inst $vt] eq ""} continue
-      set_flavour $inst $vt
-      set reason [violation $clock]
-      if {$reason eq ""} {
-        note $round down $from $vt "bounds kept"
-        break
-      }
-      set_flavour $inst $from
-      puts "round $round: [get_full_name $inst] $from to $vt moved back, $reason"
-      regsub { \(.*\)$} $reason {} kind
-      note $round up $vt $from "moved back, $kind"
-    }
-  }
-}
-
 # The whole batch to the lowest flavour at once. A batch that breaks a
 # bound is moved back and tried again as two halves, down to single cells.
 # A trial takes about 0.8 s on the top, which has over 2,000 data cells to
@@ -280,41 +192,6 @@ proc batch_round {round cells clock} {
   set half [expr {[llength $movable] / 2}]
   batch_round $round [lrange $movable 0 [expr {$half - 1}]] $clock
   batch_round $round [lrange $movable $half end] $clock
-}
-
-# Timed cells above the lowest flavour, on the tree or off it
-proc candidates {clock} {
-  set lowest [lindex $::flavours 0]
-  set found {}
-  foreach inst [get_cells *] {
-    set name [get_property $inst ref_name]
-    if {![regexp {_ASAP7_75t_} $name] || ![llength [get_lib_cells -quiet */$name]]} continue
-    if {[flavour $inst] eq $lowest || [clock_cell $inst] != $clock} continue
-    lappend found $inst
-  }
-  return $found
-}
-
-proc by_slack {cells} {
-  set pairs {}
-  foreach inst $cells {
-    lappend pairs [list $inst [cell_slack $inst]]
-  }
-  set sorted {}
-  foreach pair [lsort -real -decreasing -index 1 $pairs] {
-    lappend sorted [lindex $pair 0]
-  }
-  return $sorted
-}
-
-proc vt_counts {} {
-  array set count {RVT 0 LVT 0 SLVT 0}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> tag]} {
-      incr count($::flavour_of($tag))
-    }
-  }
-  return [list $count(RVT) $count(LVT) $count(SLVT)]
 }
 
 proc corner_figures {} {

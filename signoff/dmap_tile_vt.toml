@@ -14,8 +14,9 @@ gds   = "build/dmap_tile_vt/6_final.gds"
 # Frozen against the closed tile
 # ============================================================================
 
-# The ECO swaps cells between Vt flavours in place. The port, input, output
-# and repair buffers and the tree's dummy loads may change master; every
+# The ECO swaps cells between Vt flavours in place, and only cells that the
+# exceptions below name: the port, input, output and repair buffers and the
+# tree's dummy loads. It reads this list itself (eco/vt_common.tcl). Every
 # other cell, every place and every wire and via stays as closed.
 [frozen]
 start  = "build/dmap_tile/6_final.odb"

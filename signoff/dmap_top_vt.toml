@@ -15,21 +15,17 @@ gds   = "build/dmap_top_vt/6_final.gds"
 # Frozen against the closed top
 # ============================================================================
 
-# The ECO swaps cells between Vt flavours in place. The port, repair, slew,
-# wire, capacitance and hold buffers and the tree's dummy loads may change
-# master. Every
-# other cell, every place and every wire and via stays as closed. A
-# synthesized gate that the ECO moves is named in its report
-# (build/dmap_top_vt/reports/eco_vt.rpt) and must be added here by name.
+# The ECO swaps cells between Vt flavours in place, and only cells that the
+# exceptions below name: the port, repair, slew, wire, capacitance and hold
+# buffers and the tree's dummy loads. It reads this list itself
+# (eco/vt_common.tcl). Every other cell, every place and every wire and via
+# stays as closed.
 [frozen]
 start  = "build/dmap_top/6_final.odb"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
           "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = ["input*", "output*", "*place*", "*load_slew*", "*rebuffer*", "*wire*", "*max_cap*", "hold*", "clkload*",
-          # synthesized gates that run R21's ECO moved, from its report
-          "u_commit/_724_", "u_commit/_971_", "u_packer/_08240_", "u_packer/_08242_", "u_packer/_13240_",
-          "u_packer/_13653_", "u_packer/_13655_", "u_packer/g_position*8*.u_gearbox/_533_"]
+except = ["input*", "output*", "*place*", "*load_slew*", "*rebuffer*", "*wire*", "*max_cap*", "hold*", "clkload*"]
 reason = "the Vt recovery ECO moves these cells to RVT in place, with their pins and wires unchanged"
 
 # ============================================================================
