@@ -565,19 +565,33 @@ def traced_loads(iterm):
     return loads
 
 
-# A lockup flop sits on a chain hop: its D comes from a scan flop and its
-# output reaches the scan input of the next one.
+# A lockup flop sits on a chain hop: its D comes from a scan flop or a
+# tile's scan output, and its output reaches the scan input of the next scan
+# flop or tile.
+def chain_source(driver):
+    inst = driver.getInst()
+    if inst.getMaster().isBlock():
+        return driver.getMTerm().getName().startswith("scan_out")
+    return bool(SCAN_MASTER.match(inst.getMaster().getName()))
+
+
+def chain_sink(load):
+    inst = load.getInst()
+    if inst.getMaster().isBlock():
+        return load.getMTerm().getName().startswith("scan_in")
+    return load.getMTerm().getName() == "SI" and bool(SCAN_MASTER.match(inst.getMaster().getName()))
+
+
 def chain_lockup(inst):
     inputs = [iterm for iterm in signal_iterms(inst, "INPUT") if iterm.getMTerm().getName() == "D"]
     outputs = signal_iterms(inst, "OUTPUT")
     if len(inputs) != 1 or len(outputs) != 1:
         return False
     driver = traced_driver(inputs[0])
-    if driver is None or not SCAN_MASTER.match(driver.getInst().getMaster().getName()):
+    if driver is None or not chain_source(driver):
         return False
     loads = traced_loads(outputs[0])
-    return bool(loads) and all(load.getMTerm().getName() == "SI" and SCAN_MASTER.match(load.getInst().getMaster().getName())
-                               for load in loads)
+    return bool(loads) and all(chain_sink(load) for load in loads)
 
 
 def check_scan_block(block, name, scopes, failures):
@@ -721,6 +735,24 @@ def apply_edit(context, words, case_dir):
     elif action == "add_flop":
         master = block.getDb().findMaster(words[1])
         odb.dbInst_create(block, master, words[2])
+    elif action == "add_lockup":
+        # MASTER NAME DRIVER PIN LOAD PIN: D on the driver pin's net, QN to the
+        # load pin; @scan_flop names the first scan flop
+        master = block.getDb().findMaster(words[1])
+        lockup = odb.dbInst_create(block, master, words[2])
+        for inst_name, pin_name, own_pin in ((words[3], words[4], "D"), (words[5], words[6], "QN")):
+            if inst_name == "@scan_flop":
+                target = next(other for other in block.getInsts() if SCAN_MASTER.match(other.getMaster().getName()))
+            else:
+                target = block.findInst(inst_name)
+            iterm = target.findITerm(pin_name)
+            net = iterm.getNet()
+            if own_pin == "QN" or net is None:
+                if net is not None:
+                    iterm.disconnect()
+                net = odb.dbNet_create(block, f"{words[2]}_{own_pin}")
+                iterm.connect(net)
+            lockup.findITerm(own_pin).connect(net)
     elif action == "thin_tile":
         tile = context["tile_block"]
         cells = [inst for inst in tile.getInsts() if not inst.getMaster().getName().startswith("TAPCELL")]
