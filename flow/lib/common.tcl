@@ -129,6 +129,27 @@ proc set_parasitic_rc {} {
   set_wire_rc -clock -layer $::clock_wire_layer
 }
 
+# write_spef puts the time of day into the header, so the *DATE line is
+# written empty to keep the SPEF of two runs byte-identical.
+proc write_parasitics {file} {
+  write_spef $file.part
+  set source [open $file.part]
+  set target [open $file w]
+  fconfigure $source -translation binary
+  fconfigure $target -translation binary
+  while {[gets $source line] >= 0} {
+    if {[string match {\*DATE *} $line]} {
+      puts $target {*DATE ""}
+      break
+    }
+    puts $target $line
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  file delete $file.part
+}
+
 # Needs the tracks of the floorplan
 proc set_layers {} {
   set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock $::min_clock_layer-$::max_route_layer

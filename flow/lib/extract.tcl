@@ -13,4 +13,4 @@ source flow/$block/clock.tcl
 load_corners $::env(EXTRACT_DB) 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+write_parasitics $::env(EXTRACT_SPEF)

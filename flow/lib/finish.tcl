@@ -70,6 +70,29 @@ exec env GDS_ALLOW_EMPTY=$allow_empty klayout -zz \
   -rd tech_file=$build/6_final.lyt \
   -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# KLayout stamps the time into the library and every structure header. The
+# dates are cleared, because the top's finish stage hashes the tile's GDS
+# and would otherwise run again after every rebuild of an unchanged tile.
+set channel [open $build/6_final.part.gds r+]
+fconfigure $channel -translation binary
+set stream [read $channel]
+set offset 0
+set cleared 0
+while {1} {
+  if {[binary scan $stream @${offset}Sucu length type] != 2 || $length < 4} {
+    error "6_final.part.gds: no record at byte $offset"
+  }
+  if {$type == 4} break
+  if {$type in {1 5} && $length == 28} {
+    seek $channel [expr {$offset + 4}]
+    puts -nonewline $channel [binary format x24]
+    incr cleared
+  }
+  incr offset $length
+}
+close $channel
+puts "gds: dates cleared in $cleared headers"
 file rename -force $build/6_final.part.gds $build/6_final.gds
 
 # ============================================================================
@@ -79,7 +102,7 @@ file rename -force $build/6_final.part.gds $build/6_final.gds
 # Each corner reads the SPEF on its own, so that both are annotated
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+write_parasitics $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }

@@ -69,10 +69,18 @@ proc move_pin {iterm net} {
 }
 
 # Removes the tie cells that drive nothing since the stitch, and their nets.
-# Run it after the last timing command of the stage.
+# Run it after the last timing command of the stage. The nets go in name
+# order, because each removal frees a database slot that a later stage's new
+# cell or net takes, and an order by object handle follows memory addresses,
+# which shift with the environment.
 proc remove_dead_ties {} {
+  set left [dict create]
+  foreach net $::scan_left_nets {
+    dict set left [$net getName] $net
+  }
   set removed 0
-  foreach net [lsort -unique $::scan_left_nets] {
+  foreach name [lsort [dict keys $left]] {
+    set net [dict get $left $name]
     set loads 0
     set ties {}
     foreach iterm [$net getITerms] {

@@ -51,7 +51,7 @@ if {$view eq "lef"} {
 
     # extract_parasitics fills the database only. The SPEF is read back so
     # that the model's arcs and clock insertion carry the tile's wires.
-    write_spef $views/$design.$view.spef
+    write_parasitics $views/$design.$view.spef
     read_spef $views/$design.$view.spef
   } else {
     estimate_parasitics -placement
