@@ -64,9 +64,14 @@ What is open or weak, each with its figure:
   with those views, can read hold on paths launched at a tile's outputs up
   to 8.8 ps high. Flat timing, which times the tiles' netlists, passes
   (hold +1.7 ps at FF).
-* The tile's rebuild repeats its netlist but not its database exactly: in
-  R22 two scan-out buffers were created in the other order and some
-  extracted capacitances differ in the fifth digit from the kept build.
+* Run R23 (`runs/r23_tile_repeat.rst`) makes the tile rebuild byte for
+  byte. The place stage destroyed the scan stitch's dead nets in an order
+  that followed heap addresses, which set the database slots of later
+  cells and so the detailed route, and the SPEF and GDS carried the time
+  of their writing. The fix changes the tile's route and views (up to
+  2.78 ps on an SS arc, `clk` pin 3.2907 to 3.2968 fF) and is an input of
+  every stage of the top. The top and both Vt ECOs have not been rebuilt
+  or signed off on it, so the figures below are those of release 1.0.
 * `eco/vt_top.tcl` and `eco/vt_tile.tcl` still share about 50 lines.
 
 Rows of the table below that name R12 or earlier have not been measured
@@ -180,6 +185,7 @@ Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
 repair stage on the routed top), `make final-top`, `make vt-top` (the top's
 Vt ECO into `build/dmap_top_vt/`), `make signoff-top-vt` and
 `make leakage-record`. Each block runs at a fixed thread count (tile 4,
-top 8). In run R22 the tile's rebuild repeated its netlist exactly, but not
-its database (see Status). `build/` may be a link to a cache
-folder; every result is rebuilt from committed files.
+top 8). Two builds of the tile at that count are byte-identical (R23), as
+`openroad -python -exit scripts/repeat_check.py FIRST SECOND` shows on two
+tile build folders. `build/` may be a link to a cache folder, and every
+result is rebuilt from committed files.
