@@ -30,8 +30,10 @@ openroad_run      = $(openroad_version) threads=$(threads_$(1)) sdc=$(FLOW_SDC)
 rtl_files    = $(shell grep -v '^//' flow/$(1)/rtl.f 2>/dev/null)
 setup_files  = flow/lib/common.tcl flow/$(1)/setup.tcl
 synth_files  = $(call setup_files,$(1)) flow/$(1)/rtl.f
+# Flow files that a block's clock.tcl sources
+clock_sources_dmap_top := flow/lib/scan.tcl flow/lib/scan_order.tcl
 plan_files   = $(call setup_files,$(1)) flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pin_order.csv)
-clock_files  = $(call setup_files,$(1)) flow/$(1)/clock.tcl
+clock_files  = $(call setup_files,$(1)) flow/$(1)/clock.tcl $(clock_sources_$(1))
 sdc_files    = $(sort $(wildcard constraints/$(1).*.sdc)) $(FLOW_SDC) /opt/signoff/sdc.tcl
 
 # $(1) tool and settings, $(2) input files

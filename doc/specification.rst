@@ -337,9 +337,14 @@ and every element inverts.
 6.6 Clock trees
 ---------------
 
-The tree builder puts the tiles and the clock gates on one tree and the
-free registers on another, and balances the gated branches only coarsely.
-After the tree is built, the loads of each leaf net are grouped by their
+The tree builder puts the clock gates on one tree and the free registers
+on another, and balances the gated branches only coarsely. The tiles' and
+the SRAMs' clock pins are taken off ``clk`` before the tree is built, since
+on the gates' tree the tiles' insertion set the latency of every branch. A
+buffer at the ``clk`` pin then drives the tree's root and a chain of buffers
+along the SRAM row, one at each SRAM pair. Each tile is driven by its own
+buffer from a tap of the tree that arrives its mean insertion plus 40 ps
+ahead of the latest port group at SS. After the tree is built, the loads of each leaf net are grouped by their
 active edge. The target is the latest group at SS that holds a port
 register or a tile clock pin. Each such group of ``clk`` and ``ring_clk``
 that arrives more than 10 ps before the target, and each other group that
@@ -350,10 +355,19 @@ further than the mean needs. The edges are kept apart because a falling
 edge leaves the tree up to 40 ps after the rising one. A tile's clock pin is
 balanced as a group that arrives at the pin plus the tile's mean insertion
 delay from its timing view, so the tile's flops are clocked with the top's
-registers. The SRAM clock pins are taken off the tree before it is built,
-and each SRAM is then driven by its own buffer from a tap that arrives at
-least 60 ps ahead of the SRAM's launching registers at FF, which covers the
-SRAM inputs' hold (DR-07).
+registers. Each SRAM is then driven by its own buffer from a tap of the
+tree or of the SRAM chain that arrives at least 60 ps ahead of the SRAM's
+launching registers at FF, which covers the SRAM inputs' hold (DR-07).
+
+Once the leaves are balanced, the core chains are stitched again inside
+each column. The column's scan flops are grouped by the leaf net on their
+clock pin, the groups are dealt to the column's eight chain segments by
+height, and each segment takes its groups west to east and ends at the
+tile. A hop whose capturing clock arrives more than 20 ps after the
+launching one at FF, between two rising-edge elements, takes a
+falling-edge lockup flop clocked from the launching element's clock net,
+beside a tile's scan pin too. The chain count, the west-to-east path and
+the tile segments are those of the stitching in placement.
 
 7. Floorplan and power
 ======================
@@ -536,8 +550,9 @@ takes its port budgets from the mean clock arrival over every register, the
 tiles' flops and the SRAMs included, where the top's own timing leaves them
 out, and hold inside a tile reads 4 to 6 ps worse flat than alone. The layout
 target check takes a non-scan flop for a lockup when its D is driven, through
-buffers and inverters, by a scan flop and its output reaches only scan
-inputs; its bad case is a lockup-type flop on no chain, and a lockup on a
+buffers and inverters, by a scan flop or a tile's scan output and its output
+reaches only scan inputs of flops or tiles; its bad cases are a lockup-type
+flop on no chain and one fed by a tile's data output, and a lockup on a
 chain in the wrong place (between two flops of opposite edges) is not
 detected. The hand-off SDC check allows 0.1 ps for rounding and, at TT and
 FF, the difference between the clock arrivals of the SS reference register

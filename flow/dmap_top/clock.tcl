@@ -2,9 +2,17 @@
 # clock.tcl : dmap_top settings from clock tree to GDS
 # ============================================================================
 
+source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
+
 # Clock tree
 set clock_buffers    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root       BUFx12_ASAP7_75t_L
+
+# Scan hop skew at FF in ps above which the core chain order puts a lockup
+# flop into the hop (flow/lib/scan_order.tcl). In run R27's trials each scan
+# hop that still needed hold repair took one buffer, for 13.9 ps on average.
+set scan_lockup_skew 20
 
 # Port buffers
 set scan_out_buffer  BUFx2_ASAP7_75t_R
@@ -59,9 +67,9 @@ set sram_extra_cost  0.5
 # Tile insertion delay
 # ============================================================================
 
-# The tree builder clocks each tile early by the insertion delay in its
-# Liberty view. A view written before the tile's own tree gives 0 at the
-# shortest path and the unbuffered clock net at the longest, which would
+# Each tile is clocked ahead of the top's registers by the insertion delay
+# in its Liberty view. A view written before the tile's own tree gives 0 at
+# the shortest path and the unbuffered clock net at the longest, which would
 # clock the tiles far too early, so such a view stops the stage.
 proc tile_insertion {file} {
   set channel [open $file]
@@ -96,9 +104,9 @@ proc check_tile_views {} {
 # SRAM clock pins
 # ============================================================================
 
-# The tree builder would put the SRAMs on the tiles' macro tree and clock
-# them well before or after their registers. Their clock pins are taken off
-# the net ahead of the tree and hung on it afterwards.
+# The tree builder would put the SRAMs on the macro tree of the clock gates
+# and clock them well before or after their registers. Their clock pins are
+# taken off the net ahead of the tree and hung on it afterwards.
 proc detach_sram_clocks {} {
   set ::sram_clocks {}
   foreach inst [macro_instances] {
@@ -132,13 +140,14 @@ proc sram_launch_pins {name} {
 
 # Free-running nets of the SRAM clock's tree, each with one load pin and
 # the load pins' locations. The tree builder names them clknet_*_clk, or
-# clknet_*_clk_regs on the register tree, while nets behind a clock gate
-# carry the gate's net name and are left out.
+# clknet_*_clk_regs on the register tree, and the SRAM spine's nets are
+# sram_spine_*, while nets behind a clock gate carry the gate's net name and
+# are left out.
 proc free_clock_nets {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {$name ne $::sram_clock && ![regexp "^clknet_\[0-9_\]+_${::sram_clock}(_regs)?\$" $name]} continue
+    if {$name ne $::sram_clock && ![regexp "^clknet_\[0-9_\]+_${::sram_clock}(_regs)?\$" $name] && ![string match sram_spine_* $name]} continue
     set points {}
     set load ""
     foreach iterm [$net getITerms] {
@@ -195,28 +204,39 @@ proc sram_tap {name target candidates} {
   return $tap
 }
 
+# {net arrival points} of every free-running net at one corner
+proc tap_candidates {corner} {
+  set candidates {}
+  foreach {net load points} [free_clock_nets] {
+    lappend candidates $net [clock_arrival $load $::sram_clock $corner] $points
+  }
+  return $candidates
+}
+
+# A buffer that drives a macro's clock pin alone, its input still open
+proc clock_pin_buffer {name master prefix index} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_buffer_$index]
+  set wire [odb::dbNet_create $block ${prefix}_$index]
+  $wire setSigType CLOCK
+  [$buffer findITerm Y] connect $wire
+  [[$block findInst $name] findITerm clk] connect $wire
+  return $buffer
+}
+
 # Each SRAM gets a buffer of its own at the tap, which keeps the wire to
 # the SRAM off the tree's net. The advance is judged at the fast corner,
 # where the hold of the SRAM inputs is tightest, and an SRAM that falls
 # short once the buffers are in is moved to an earlier tap.
 proc attach_sram_clocks {} {
+  estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set block [ord::get_db_block]
-  set candidates {}
-  foreach {net load points} [free_clock_nets] {
-    lappend candidates $net [clock_arrival $load $::sram_clock $::sram_corner] $points
-  }
-  set master [[ord::get_db] findMaster $::sram_buffer]
+  set candidates [tap_candidates $::sram_corner]
   set index 0
   foreach name $::sram_clocks {
     incr index
-    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
-    set wire [odb::dbNet_create $block sram_clock_$index]
-    $wire setSigType CLOCK
-    [$buffer findITerm Y] connect $wire
-    [[$block findInst $name] findITerm clk] connect $wire
     set margin($name) $::sram_wire_margin
-    set buffers($name) $buffer
+    set buffers($name) [clock_pin_buffer $name $::sram_buffer sram_clock $index]
   }
 
   for {set pass 1} {$pass <= 4} {incr pass} {
@@ -264,6 +284,83 @@ proc report_sram_clocks {} {
     puts $line
   }
   utl::teeFileEnd
+}
+
+# ============================================================================
+# Clock head and SRAM spine
+# ============================================================================
+
+set sram_spine_buffer BUFx12_ASAP7_75t_L
+set sram_spine_y      5.0
+
+# The clock port is modelled with a weak driving cell, and the tree's root
+# stands 60 um from the pin. A buffer at the pin drives the root and the
+# SRAM spine.
+set clock_head_buffer BUFx12_ASAP7_75t_L
+
+proc insert_clock_head {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $::sram_clock]
+  set loads {}
+  set first ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads [get_pins [$iterm getName]]
+    if {$first eq ""} { set first $iterm }
+  }
+  insert_buffer -buffer_cell $::clock_head_buffer -load_pins $loads \
+    -buffer_name clock_head_buffer -net_name clock_head
+  lassign [[lindex [$port getBPins] 0] getBoxes] box
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {round($::sram_spine_y * [$block getDbUnitsPerMicron])}]
+  set net [$first getNet]
+  set ::clock_head_net [$net getName]
+  set buffer [[$net getFirstOutput] getInst]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock head: [llength $loads] loads"
+}
+
+# The tree's branches reach the outer SRAM pairs through 100 um or more of
+# wire, and with the tiles off the tree no branch arrives there early enough
+# for their advance. A chain of buffers from the clock head runs along the
+# SRAM row, one at each pair, and its nets join the candidate taps.
+proc build_sram_spine {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::sram_spine_buffer]
+  set dbu [$block getDbUnitsPerMicron]
+  set head_net [$block findNet $::clock_head_net]
+  lassign [[lindex [[$block findBTerm $::sram_clock] getBPins] 0] getBoxes] box
+  set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pairs {}
+  foreach name $::sram_clocks {
+    regexp {g_column\\?\[(\d+)\\?\]} $name -> column
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] ok x y
+    dict lappend pairs $column $x
+  }
+  set west {}
+  set east {}
+  foreach column [lsort -integer [dict keys $pairs]] {
+    set xs [dict get $pairs $column]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    if {$x < $root_x} { set west [linsert $west 0 [list $column $x]] } else { lappend east [list $column $x] }
+  }
+  set y [expr {round($::sram_spine_y * $dbu)}]
+  foreach side [list $west $east] {
+    set driver $head_net
+    foreach entry $side {
+      lassign $entry column x
+      set buffer [odb::dbInst_create $block $master sram_spine_buffer_$column]
+      set net [odb::dbNet_create $block sram_spine_$column]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $driver
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set driver $net
+    }
+  }
+  puts "SRAM spine: [llength $west] buffers west, [llength $east] east of the clock pin"
 }
 
 # ============================================================================
@@ -332,6 +429,7 @@ proc leaf_arrivals {clock} {
   }
   foreach inst [macro_instances] {
     if {$clock ne "clk" || [[$inst getMaster] getName] ne "dmap_tile"} continue
+    if {[[$inst findITerm clk] getNet] eq "NULL"} continue
     set pin [get_pins [$inst getName]/clk]
     set arrival [clock_arrival $pin $clock $::balance_corner]
     dict lappend times [list [get_full_name [$pin net]] tile] [expr {$arrival + $insertion}] $pin
@@ -379,6 +477,59 @@ proc balance_clock_leaves {clock} {
     }
     estimate_parasitics -placement
     set leaves [leaf_arrivals $clock]
+  }
+}
+
+# ============================================================================
+# Tile clock pins
+# ============================================================================
+
+set tile_buffer      BUFx12_ASAP7_75t_L
+set tile_wire_margin 40
+
+proc detach_tile_clocks {} {
+  set ::tile_clocks {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne "dmap_tile"} continue
+    [$inst findITerm clk] disconnect
+    lappend ::tile_clocks [$inst getName]
+  }
+  puts "detached [llength $::tile_clocks] tile clock pins"
+}
+
+# The tree builder put the tiles on one macro tree with the 133 clock gates
+# and balanced every branch to the tiles' insertion from their views, which
+# made every register wait for the tile row (run R22: clk at 472 ps at SS).
+# The tiles are taken off the net ahead of the tree, and each gets a buffer
+# at a tap that arrives its insertion plus a wire allowance ahead of the
+# latest port group at SS. The leaf balancing then brings the tile group
+# within its tolerance.
+proc attach_tile_clocks {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set leaves [leaf_arrivals clk]
+  set target -1e12
+  dict for {group leaf} $leaves {
+    if {[lindex $leaf 2]} { set target [expr {max($target, [lindex $leaf 0])}] }
+  }
+  set insertion [tile_insertion_mean $::balance_corner]
+  set tap_target [expr {$target - $insertion - $::tile_wire_margin}]
+  puts [format "tile taps: port target %.1f ps, insertion %.1f ps, tap target %.1f ps" $target $insertion $tap_target]
+  set candidates [tap_candidates $::balance_corner]
+  set index 0
+  foreach name $::tile_clocks {
+    incr index
+    set buffer [clock_pin_buffer $name $::tile_buffer tile_clock $index]
+    lassign [sram_tap $name $tap_target $candidates] branch x y distance
+    [$buffer findITerm A] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "tile tap %s: %s, %.1f um" $name [$branch getName] $distance]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach name $::tile_clocks {
+    puts [format "tile %s clk arrival %.1f ps" $name [clock_arrival [get_pins $name/clk] clk $::balance_corner]]
   }
 }
 
@@ -464,6 +615,7 @@ proc before_clock_tree {} {
   connect_rails VSS
   check_tile_views
   detach_sram_clocks
+  detach_tile_clocks
 }
 
 proc after_clock_tree {} {
@@ -471,11 +623,15 @@ proc after_clock_tree {} {
   set ::port_registers [dict create]
   foreach pin [port_register_pins] { dict set ::port_registers $pin 1 }
   puts "leaf balance: [dict size $::port_registers] port registers"
+  insert_clock_head
+  build_sram_spine
+  attach_tile_clocks
   foreach clock $::balance_clocks {
     balance_clock_leaves $clock
   }
   puts "leaf balance: $::balance_buffers buffers"
   detailed_placement
+  order_core_chains
   estimate_parasitics -placement
   attach_sram_clocks
 }
