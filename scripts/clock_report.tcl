@@ -45,16 +45,23 @@ foreach port [get_ports -filter "direction == output"] {
 # ============================================================================
 
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-puts [format "%-9s %-6s %9s %9s %9s %9s %10s %10s" clock corner registers "mean ps" "min ps" "max ps" "port regs" "port skew"]
+puts [format "%-9s %-6s %9s %9s %9s %9s %10s %10s %10s" clock corner registers "mean ps" "min ps" "max ps" "port regs" "port skew" "late group"]
 foreach clock [dict keys $latencies] {
   set values {}
   set port_values {}
+  set port_groups [dict create]
   dict for {pin corners} [dict get $latencies $clock] {
     set time [expr {[lindex [dict values $corners] 0] * 1e12}]
     lappend values $time
     if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
       lappend port_values $time
+      dict lappend port_groups [get_full_name [$pin net]] $time
     }
+  }
+  # Latest group of port registers on one leaf net, by its mean
+  set late_group 0.0
+  dict for {net times} $port_groups {
+    set late_group [expr {max($late_group, [tcl::mathop::+ {*}$times] / [llength $times])}]
   }
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set clock_mean($clock) $mean
@@ -62,8 +69,8 @@ foreach clock [dict keys $latencies] {
   foreach time $port_values {
     if {abs($time - $mean) > abs($skew)} { set skew [expr {$time - $mean}] }
   }
-  puts [format "%-9s %-6s %9d %9.1f %9.1f %9.1f %10d %+10.1f" $clock $corner [llength $values] $mean \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $port_values] $skew]
+  puts [format "%-9s %-6s %9d %9.1f %9.1f %9.1f %10d %+10.1f %10.1f" $clock $corner [llength $values] $mean \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $port_values] $skew $late_group]
 }
 
 # ============================================================================
@@ -79,6 +86,67 @@ foreach inst [macro_instances] {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $times clk]} continue
   set arrival [expr {[lindex [dict values [dict get $times clk]] 0] * 1e12}]
-  puts [format "%-40s %-16s arrival %7.1f ps, %7.1f ps ahead of the clk mean" \
+  set line [format "%-40s %-16s arrival %7.1f ps, %7.1f ps ahead of the clk mean" \
     [$inst getName] $master $arrival [expr {$clock_mean(clk) - $arrival}]]
+
+  # An SRAM's advance on the registers that launch into its inputs
+  if {![string match dmap_tile* $master]} {
+    set launch {}
+    set inputs [get_pins -quiet [$inst getName]/* -filter "direction == input"]
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {![llength $clock_pin]} continue
+      set launch_times [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+      if {[dict exists $launch_times clk]} {
+        lappend launch [expr {[lindex [dict values [dict get $launch_times clk]] 0] * 1e12}]
+      }
+    }
+    if {![llength $launch]} { error "clock_report: no launching register of [$inst getName]" }
+    set launch_mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+    append line [format ", %7.1f ps ahead of its %d launching registers" [expr {$launch_mean - $arrival}] [llength $launch]]
+  }
+  puts $line
 }
+
+# ============================================================================
+# Tree cells and wire
+# ============================================================================
+
+# Cells whose every connected output drives a clock, and the routed length
+# of the nets that they and the clock ports drive
+set tree_cells [dict create]
+set block [ord::get_db_block]
+set tree_nets {}
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL"} { lappend tree_nets [$bterm getNet] }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set clocked 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {![sta::is_clock [get_pins [$iterm getName]]]} { set clocked 0; break }
+    set clocked 1
+    lappend nets [$iterm getNet]
+  }
+  if {$clocked} {
+    dict incr tree_cells [[$inst getMaster] getName]
+    lappend tree_nets {*}$nets
+  }
+}
+set tree_wire 0.0
+foreach net $tree_nets {
+  utl::teeStringBegin
+  report_wire_length -net [$net getName] -detailed_route
+  set text [utl::teeStringEnd]
+  if {![regexp {detailed route wire length: ([0-9.]+)um} $text -> length]} {
+    error "clock_report: no routed length of clock net [$net getName]: $text"
+  }
+  set tree_wire [expr {$tree_wire + $length}]
+}
+set total 0
+dict for {master count} $tree_cells { incr total $count }
+puts [format "clock tree: %d cells, %.1f um of routed wire on %d nets" $total $tree_wire [llength $tree_nets]]
+dict for {master count} [lsort -stride 2 $tree_cells] { puts [format "  %-24s %6d" $master $count] }
