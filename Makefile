@@ -99,8 +99,11 @@ tile_views  := $(tile)/views/dmap_tile.lef $(foreach corner,ss tt ff,$(tile)/vie
 
 $(eval $(call block_stages,dmap_tile,))
 
+# Timing views with tables (flow/lib/view_tables.tcl, scripts/tile_view.py)
+tile_view_files := flow/lib/views.tcl flow/lib/view_tables.tcl scripts/tile_view.py scripts/min_view.py
+
 $(tile)/views.hash: $(tile_source) FORCE
-	$(call refresh,$(call openroad_run,dmap_tile),$(tile_source) flow/lib/views.tcl $(call setup_files,dmap_tile) $(call sdc_files,dmap_tile))
+	$(call refresh,$(call openroad_run,dmap_tile),$(tile_source) $(tile_view_files) $(call setup_files,dmap_tile) $(call sdc_files,dmap_tile))
 
 $(tile)/views/dmap_tile.lef: $(tile)/views.hash
 	$(call run,dmap_tile,views_lef,$(call openroad,dmap_tile) flow/lib/views.tcl,VIEW=lef VIEW_SOURCE=$(tile_source))
@@ -245,7 +248,7 @@ $(tile_vt)/6_final.odb: $(tile_vt)/final.hash
 $(tile_vt)/6_final.def $(tile_vt)/6_final.gds $(tile_vt)/6_final.v $(tile_vt)/6_final.spef: $(tile_vt)/6_final.odb
 
 $(tile_vt)/views.hash: $(tile_vt)/6_final.odb FORCE
-	$(call refresh,$(call openroad_run,dmap_tile),$(tile_vt)/6_final.odb flow/lib/views.tcl $(call setup_files,dmap_tile) $(call sdc_files,dmap_tile))
+	$(call refresh,$(call openroad_run,dmap_tile),$(tile_vt)/6_final.odb $(tile_view_files) $(call setup_files,dmap_tile) $(call sdc_files,dmap_tile))
 
 $(tile_vt)/views/dmap_tile.lef: $(tile_vt)/views.hash
 	$(call run,dmap_tile,views_lef,$(call openroad,dmap_tile) flow/lib/views.tcl,VIEW=lef VIEW_SOURCE=$(tile_vt)/6_final.odb,$(tile_vt))

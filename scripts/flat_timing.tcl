@@ -4,6 +4,9 @@
 
 # Run by scripts/flat_timing.sh in sta, from the top of the repository, with
 # LEVEL, MODE and CORNER set, and BLOCK and BUILD for the flow library.
+# scripts/view_against_flat.py runs it with TILE_VIEW, which times the tiles
+# by that Liberty view as the top's sign-off does, and PIN_SLACKS, a file for
+# the worst slack through each tile pin.
 source flow/lib/common.tcl
 
 set level   $::env(LEVEL)
@@ -70,6 +73,7 @@ if {![info exists library_corner($corner)]} {
 
 set tile_netlist [setting TILE_NETLIST build/dmap_tile/6_final.v]
 set tile_spef    [setting TILE_SPEF build/dmap_tile/6_final.spef]
+set tile_view    [setting TILE_VIEW ""]
 set libraries    [liberty_files $library_corner($corner) $vt_list]
 
 switch -- $level {
@@ -79,6 +83,10 @@ switch -- $level {
     set design_spef [setting TOP_SPEF build/dmap_top/6_final.spef]
     # Tiles are timed from their own netlist, so only the SRAM is a macro
     lappend libraries $sram_lib
+    if {$tile_view ne ""} {
+      set netlists [lrange $netlists 1 end]
+      lappend libraries $tile_view
+    }
   }
   tile {
     set design      dmap_tile
@@ -97,7 +105,7 @@ foreach file [concat $libraries $netlists [list $design_spef $sdc]] {
     lappend missing $file
   }
 }
-if {$level eq "top" && ![file readable $tile_spef]} {
+if {$level eq "top" && $tile_view eq "" && ![file readable $tile_spef]} {
   lappend missing $tile_spef
 }
 if {[llength $missing]} {
@@ -107,6 +115,9 @@ if {[llength $missing]} {
 puts "flat_timing: $session level $level, design $design"
 puts "flat_timing: $session netlists [join $netlists {, }]"
 puts "flat_timing: $session constraints $sdc"
+if {$tile_view ne ""} {
+  puts "flat_timing: $session tiles timed by $tile_view"
+}
 
 # ============================================================================
 # Libraries and netlists
@@ -155,7 +166,7 @@ puts "flat_timing: $session $cells leaf cells, tiles: [expr {[llength $tiles] ? 
 strict "reading $design_spef" {
   read_spef $design_spef
 }
-foreach tile $tiles {
+foreach tile [expr {$tile_view eq "" ? $tiles : {}}] {
   strict "reading $tile_spef at $tile" {
     read_spef -path $tile $tile_spef
   } open_tile_output
@@ -285,6 +296,104 @@ if {[llength $tiles]} {
 }
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
+
+# ============================================================================
+# Tile pins
+# ============================================================================
+
+# Slack and slew of a pin, or "-" where nothing reaches it
+proc pin_value {pin property} {
+  set value [get_property $pin $property]
+  if {$value eq "INF" || $value eq "-INF" || abs($value) > 1e20} {
+    return -
+  }
+  return [format %.3f $value]
+}
+
+proc worst_of {values side} {
+  set found [lsearch -all -inline -not -exact $values -]
+  if {![llength $found]} {
+    return -
+  }
+  return [tcl::mathfunc::$side {*}$found]
+}
+
+# A view's pin is a pin of the macro. Flat it is a hierarchical pin, and the
+# paths through it are those through the pins on its far side: the loads
+# inside the tile for an input, and for an output the loads and ports
+# outside, with the slew taken at the tile's own driver.
+proc tile_pin_row {tile pin} {
+  set direction [get_property $pin direction]
+  if {![get_property $pin is_hierarchical]} {
+    set far [list $pin]
+    set near [list $pin]
+  } else {
+    set far {}
+    set near {}
+    set inside "[get_full_name $tile]/"
+    set connected [[sta::find_pin [get_full_name $pin]] connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_hierarchical]} continue
+      set within [string match $inside* [get_full_name $other]]
+      set other_direction [sta::pin_direction $other]
+      if {$direction eq "input" && $within && $other_direction eq "input"} {
+        lappend far $other
+        lappend near $other
+      } elseif {$direction eq "output" && $within && $other_direction eq "output"} {
+        lappend near $other
+      } elseif {$direction eq "output" && !$within && ($other_direction eq "input" || [$other is_top_level_port])} {
+        lappend far $other
+      }
+    }
+    $connected finish
+  }
+  set values {}
+  foreach {pins property side} [list $far slack_max min $far slack_min min $near slew_max max $near slew_min min] {
+    set found {}
+    foreach other $pins {
+      lappend found [pin_value $other $property]
+    }
+    lappend values [worst_of $found $side]
+  }
+  return [list [get_full_name $tile] [get_property $pin lib_pin_name] $direction {*}$values]
+}
+
+# The timer gives a pin inside a path the required time of the worst path
+# through it with that path's CRPR credit, which can read another path's
+# slack up to 40 ps high. CRPR is turned off for the pin table in both
+# analyses, so a pin's slack is that of its worst path. Paths from and to
+# the top's ports are left out, because their budgets count from the mean
+# clock arrival of all registers, which takes in the tiles' flops flat but
+# only their clock pins with views.
+set pin_slacks [setting PIN_SLACKS ""]
+if {$pin_slacks ne ""} {
+  set sta_crpr_enabled 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+  }
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} { lappend data_ports $port }
+  }
+  set_false_path -from $data_ports
+  set_false_path -to [all_outputs]
+
+  set channel [open $pin_slacks w]
+  puts $channel "tile\tpin\tdirection\tsetup\thold\tslew_max\tslew_min"
+  set rows 0
+  foreach tile $tiles {
+    foreach pin [get_pins -of_objects [get_cells $tile]] {
+      if {[get_property $pin lib_pin_name] in {VDD VSS}} continue
+      puts $channel [join [tile_pin_row [get_cells $tile] $pin] \t]
+      incr rows
+    }
+  }
+  puts $channel "end $rows"
+  close $channel
+  puts "flat_timing: $session $rows tile pins written to $pin_slacks"
+}
 
 # ============================================================================
 # Result

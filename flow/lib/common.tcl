@@ -83,6 +83,7 @@ set scan_core_clock  clk
 set scan_ring_clock  ""
 set scan_ring_chain  ""
 set scan_blocks      ""
+set view_tables      0
 
 source flow/$block/setup.tcl
 

@@ -40,10 +40,16 @@ if {$view eq "lef"} {
   close $channel
 
   # A database from the clock tree on has its clock propagated, and a routed
-  # one is extracted rather than estimated.
+  # one is extracted rather than estimated. For a view with tables the port
+  # budgets are read against the bare clock, because the tables set each
+  # port's delay again, which a reference pin would not allow; the budgets
+  # do not enter the model.
   regexp {(\d)_\w+\.odb$} $source -> stage
-  set ::clock_tree_built [expr {$stage >= 4}]
+  set ::clock_tree_built [expr {$stage >= 4 && !$view_tables}]
   read_constraints $sdc
+  if {$stage >= 4} {
+    set_propagated_clock [all_clocks]
+  }
   set_parasitic_rc
   if {$stage >= 5} {
     define_process_corner -ext_model_index 0 X
@@ -56,5 +62,10 @@ if {$view eq "lef"} {
   } else {
     estimate_parasitics -placement
   }
-  write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+  if {$view_tables} {
+    source flow/lib/view_tables.tcl
+    write_table_view $views ${design}_$view $view
+  } else {
+    write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+  }
 }
