@@ -514,6 +514,11 @@ Scan shift               ``scripts/scan_shift.py``   a chain is open, forked or 
 Flat timing              ``scripts/flat_timing.sh``  setup or hold is negative at SS or FF with
                                                      both final netlists and SPEFs, or a net is
                                                      not annotated
+Views against flat       ``scripts/view_against_flat.py`` a tile pin's worst slack reads more than
+                                                     5 ps better with the SS view than flat in
+                                                     setup at SS, or better at all with the FF
+                                                     view in hold at FF, or a pin is timed flat
+                                                     only
 Four-state reset         ``scripts/reset_x.sh``      a control output is unknown after reset
 Vt mix                   ``scripts/vt_mix.py``       SLVT is over 32% or RVT under 30% of cells
 Layout targets           ``scripts/check_floorplan.py`` outline, pins, layers, keep-outs, chains
@@ -534,7 +539,11 @@ the 548 registers that sit on feedback loops (slot tables, commit and ring
 state), because a path through a loop has no finite count. The flat timing
 takes its port budgets from the mean clock arrival over every register, the
 tiles' flops and the SRAMs included, where the top's own timing leaves them
-out, and hold inside a tile reads 4 to 6 ps worse flat than alone. The layout
+out, and hold inside a tile reads 4 to 6 ps worse flat than alone. The views
+against flat compare each tile pin's slack with CRPR off and without the
+paths from and to the top's ports in both analyses, because the timer's
+slack at a pin inside a path can carry another path's CRPR credit and the
+port budgets count from a different mean in each analysis. The layout
 target check takes a non-scan flop for a lockup when its D is driven, through
 buffers and inverters, by a scan flop and its output reaches only scan
 inputs; its bad case is a lockup-type flop on no chain, and a lockup on a

@@ -56,6 +56,8 @@ step clock_tile        clock_report dmap_tile
 step clock_top         clock_report dmap_top
 step flat_timing       scripts/flat_timing.sh
 step flat_timing_case  tests/cases/flat_timing/run_case.sh tight_clock tile
+step view_flat         python3 scripts/view_against_flat.py
+step view_flat_case    tests/cases/view_against_flat/run_case.sh build/view_against_flat
 step reset_x           scripts/reset_x.sh
 step reset_x_case      tests/cases/reset_x/run_case.sh
 step vt_mix            openroad -python -exit scripts/vt_mix.py build/dmap_tile/6_final.odb build/dmap_top/6_final.odb

@@ -28,6 +28,7 @@ listed.
 """
 
 import argparse
+import hashlib
 import os
 import re
 import shutil
@@ -74,6 +75,18 @@ def arguments():
 # ============================================================================
 # Sessions
 # ============================================================================
+
+def fingerprint(options):
+    """The SHA-256 of each netlist and SPEF that the flat sessions read"""
+    lines = []
+    for path in (options.top_netlist, options.top_spef, options.tile_netlist, options.tile_spef):
+        digest = hashlib.sha256()
+        with open(path, "rb") as channel:
+            for block in iter(lambda: channel.read(1 << 20), b""):
+                digest.update(block)
+        lines.append(f"{digest.hexdigest()}  {os.path.basename(path)}")
+    return lines
+
 
 def pin_file(folder, mode, corner):
     return os.path.join(folder, "pins", f"{mode}.{corner}.tsv")
@@ -282,12 +295,24 @@ def main():
         fail(f"missing input(s): {', '.join(missing)}")
         verdict()
 
+    # Flat sessions of an earlier run count only for the same netlists and
+    # SPEFs
+    inputs = fingerprint(options)
+    if options.flat_from:
+        earlier = read_lines(os.path.join(options.flat_from, "flat", "inputs.txt"), "inputs")
+        if earlier is not None and earlier != inputs:
+            fail(f"the flat sessions in {options.flat_from} read other netlists or SPEFs")
+        if failures:
+            verdict()
+
     analyses = ["view"] if options.flat_from else ["flat", "view"]
     for analysis in analyses:
         folder = os.path.join(options.out, analysis)
         shutil.rmtree(folder, ignore_errors=True)
         for sub in ("pins", "logs", "reports"):
             os.makedirs(os.path.join(folder, sub))
+        with open(os.path.join(folder, "inputs.txt"), "w") as channel:
+            channel.write("\n".join(inputs) + "\n")
     sessions = [(analysis, mode, corner) for mode in modes for corner in corners for analysis in analyses]
     with ThreadPoolExecutor(max_workers=2) as pool:
         for message in pool.map(lambda session: run_session(options, *session), sessions):
