@@ -365,7 +365,7 @@ proc tile_pin_row {tile pin} {
 # analyses, so a pin's slack is that of its worst path. Paths from and to
 # the top's ports are left out, because their budgets count from the mean
 # clock arrival of all registers, which takes in the tiles' flops flat but
-# only their clock pins with views.
+# not with views.
 set pin_slacks [setting PIN_SLACKS ""]
 if {$pin_slacks ne ""} {
   set sta_crpr_enabled 0

@@ -18,15 +18,17 @@ set max_route_layer  M6
 # clock-to-output arc by the clock slew at clk and the load, each input
 # constraint by the clock slew and the data slew at the pin, with the tile's
 # derates in the constraints. The axes span what the top delivers (run R24:
-# clk 11 to 34 ps, data pins up to 330 ps at SS).
+# clk 15 to 33 ps at SS and 8 to 22 ps at FF, data pins up to 322 ps).
 set view_tables       1
 set view_clock_slews  {4 6 8 10 13 16 20 25 30 40 60}
 set view_data_slews   {4 8 12 16 20 30 40 60 80 120 160 240 320 480}
 
 # The clock insertion of the views (their clock-tree-path values) is taken
-# at the clock slew that most tiles receive from the top's tree, since the
-# top's tree balances each tile pin by it.
-array set view_clock_slew {ss 13 tt 10 ff 8}
+# at the mean clock slew of the eight tile pins in run R24, since the top's
+# tree balances every tile pin by one insertion. Four tiles receive about
+# 15 ps at SS and four about 32 ps. TT, which the top does not time, takes
+# the midpoint of the other two.
+array set view_clock_slew {ss 23 tt 18 ff 14}
 
 # One view serves a corner. The SS view is read for setup, so its output
 # arcs come from the late analysis, and the FF view, read for hold, takes
@@ -35,6 +37,6 @@ array set view_outputs {ss max tt max ff min}
 
 # Hold guard in ps, added to each hold constraint and taken from each early
 # clock-to-output arc. A net that crosses the tile edge ends in a pin
-# capacitance in the view but runs on into the tile flat, and on run R24's
-# comparison this left hold at FF up to 0.04 ps better with the view.
+# capacitance in the view but runs on into the tile flat, and in run R24's
+# comparison this left hold at FF up to 0.06 ps better with the view.
 array set view_hold_guard {ss 0 tt 0 ff 0.1}

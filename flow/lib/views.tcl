@@ -42,7 +42,7 @@ if {$view eq "lef"} {
   # A database from the clock tree on has its clock propagated, and a routed
   # one is extracted rather than estimated. For a view with tables the port
   # budgets are read against the bare clock, because the tables set each
-  # port's delay again, which a reference pin would not allow; the budgets
+  # port's delay again and a reference pin would not allow that. The budgets
   # do not enter the model.
   regexp {(\d)_\w+\.odb$} $source -> stage
   set ::clock_tree_built [expr {$stage >= 4 && !$view_tables}]
