@@ -440,10 +440,10 @@ given in the README's table of targets against results.
   R22).
 * A Liberty view read without its ``_min`` companion reads hold at the
   block's outputs too high (section 10).
-* The tile's own views have no min-analysis companion, so the top's
-  analysis with those views can read hold on paths launched at a tile's
-  outputs up to 8.8 ps too high; flat timing of both netlists passes
-  (run R22).
+* The tile's own views are written for one analysis each: the SS view
+  reads hold at SS out of a tile up to 18 ps high, and the FF view reads
+  setup at FF out of a tile up to 10 ps high, against large margins
+  (run R24). Setup at SS and hold at FF agree with flat timing.
 * The SRAM has a typical Liberty view only, so every figure that rests on it
   carries a 10% derate and is an estimate, and its 2.5 mW is assumed.
 * ASAP7 has no LVS deck, so LVS traces the metal to the cells' pins and

@@ -478,6 +478,15 @@ leaves the top at least 500 ps for each crossing of the boundary. The tile's
 clock insertion is read from its timing model, and the top drives each tile
 clock pin early by that amount.
 
+The tile's timing views give each input constraint as a table of the clock
+slew at ``clk`` and the data slew at the pin, with the tile's derates, and
+each clock-to-output arc as a table of the clock slew and the load, so that
+every copy is timed at the slews that the top delivers to it. Each input
+carries the range of its capacitance. One view serves each corner, so the
+SS view takes its output arcs from the late analysis, for setup, and the FF
+view from the early analysis, for hold. How far the views may read better
+than flat timing is given in section 9.1.
+
 8.3 Label latency
 -----------------
 

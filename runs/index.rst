@@ -47,6 +47,7 @@ R22   dmap_tile    5efa03a    sign-off     +92.8      0              +13.4      
 R22   dmap_top     5efa03a    sign-off     +33.7      0              +1.7       0      0      22,371       r22_clean_signoff
 R22   dmap_tile    5efa03a    Vt ECO       +61.9      0              +13.4      0      0      849          r22_clean_signoff
 R22   dmap_top     5efa03a    Vt ECO       +12.9      0              +1.9       0      0      22,371       r22_clean_signoff
+R24   dmap_top     6017164    tile views   +34.1      0              +1.7                                 r24_tile_views
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that

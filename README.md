@@ -58,12 +58,14 @@ What is open or weak, each with its figure:
 * Hold margins are thin: +1.7 ps at FF in both modes at the top (sign-off
   and flat timing), with the repair stage's 5 ps hold margin inside the
   band and 12 ps on port paths.
-* The tile's views have no min-analysis companion. A probe on R21's tile
-  after its Vt ECO found its output arcs 3.8 to 8.8 ps later than the early
-  analysis at FF, so the top's flow and its sign-off, which time the tiles
-  with those views, can read hold on paths launched at a tile's outputs up
-  to 8.8 ps high. Flat timing, which times the tiles' netlists, passes
-  (hold +1.7 ps at FF).
+* The tile's views are now written with slew tables (run R24,
+  `runs/r24_tile_views.rst`), and on R22's top no tile pin reads more than
+  1 ps better with the SS view than flat in setup at SS, nor better with
+  the FF view in hold at FF (`scripts/view_against_flat.py`). Each view
+  serves one analysis, so the SS view reads hold at SS out of a tile up to
+  18 ps high and the FF view setup at FF up to 10 ps high. The top has not
+  been rebuilt or signed off on these views, and its tree will clock the
+  tiles about 7 ps earlier at SS by their insertion.
 * The tile's rebuild repeats its netlist but not its database exactly: in
   R22 two scan-out buffers were created in the other order and some
   extracted capacitances differ in the fifth digit from the kept build.
@@ -102,6 +104,7 @@ again.
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
 | Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top level after its ECO RVT 89.1%, SLVT 0.4% (all cells of the top level) | R22, `scripts/vt_mix.py` |
 | TT leakage before and after the Vt ECOs | does not rise | tile 1.638 to 1.083 uW (-33.9%), top cells 19.277 to 14.869 uW (-22.9%), block 2,094.8 to 2,085.9 uW (-0.4%, SRAM estimate) | R22, `scripts/leakage_record.py` |
+| Tile views against flat timing | at most 5 ps optimistic in setup at SS, none in hold at FF | setup at SS -1.2 to +0.9 ps, hold at FF -2.0 to -0.0 ps, both modes, on R22's top | R24, `scripts/view_against_flat.py` |
 | Flat timing of the ECO netlists | passes | func setup +10.5 ps, hold +1.9 ps; shift hold +12.5 ps at FF | R22 |
 | Hand-off views opened as a user would | GDS, LEF and Liberty agree with the netlist | GDS and LEF agree (outline, 1,119 pins); each Liberty view with its min-analysis companion: setup within 1.12 ps, hold 0 to 1.20 ps pessimistic (SS, FF): PASS | R22, `scripts/handoff_check.sh` |
 
