@@ -492,6 +492,15 @@ leaves the top at least 500 ps for each crossing of the boundary. The tile's
 clock insertion is read from its timing model, and the top drives each tile
 clock pin early by that amount.
 
+The tile's timing views give each input constraint as a table of the clock
+slew at ``clk`` and the data slew at the pin, with the tile's derates, and
+each clock-to-output arc as a table of the clock slew and the load, so that
+every copy is timed at the slews that the top delivers to it. Each input
+carries the range of its capacitance. One view serves each corner, so the
+SS view takes its output arcs from the late analysis, for setup, and the FF
+view from the early analysis, for hold. How far the views may read better
+than flat timing is given in section 9.1.
+
 8.3 Label latency
 -----------------
 
@@ -528,6 +537,11 @@ Scan shift               ``scripts/scan_shift.py``   a chain is open, forked or 
 Flat timing              ``scripts/flat_timing.sh``  setup or hold is negative at SS or FF with
                                                      both final netlists and SPEFs, or a net is
                                                      not annotated
+Views against flat       ``scripts/view_against_flat.py`` a tile pin's worst slack reads more than
+                                                     5 ps better with the SS view than flat in
+                                                     setup at SS, or better at all with the FF
+                                                     view in hold at FF, or a pin is timed flat
+                                                     only
 Four-state reset         ``scripts/reset_x.sh``      a control output is unknown after reset
 Vt mix                   ``scripts/vt_mix.py``       SLVT is over 32% or RVT under 30% of cells
 Layout targets           ``scripts/check_floorplan.py`` outline, pins, layers, keep-outs, chains
@@ -548,7 +562,11 @@ the 548 registers that sit on feedback loops (slot tables, commit and ring
 state), because a path through a loop has no finite count. The flat timing
 takes its port budgets from the mean clock arrival over every register, the
 tiles' flops and the SRAMs included, where the top's own timing leaves them
-out, and hold inside a tile reads 4 to 6 ps worse flat than alone. The layout
+out, and hold inside a tile reads 4 to 6 ps worse flat than alone. The views
+against flat compare each tile pin's slack with CRPR off and without the
+paths from and to the top's ports in both analyses, because the timer's
+slack at a pin inside a path can carry another path's CRPR credit and the
+port budgets count from a different mean in each analysis. The layout
 target check takes a non-scan flop for a lockup when its D is driven, through
 buffers and inverters, by a scan flop or a tile's scan output and its output
 reaches only scan inputs of flops or tiles; its bad cases are a lockup-type
