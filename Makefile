@@ -363,6 +363,26 @@ views-check: views
 	scripts/handoff_check.sh --handoff $(handoff) --tile-vt $(tile_vt)
 
 # ============================================================================
+# Path classes and scan hop hold
+# ============================================================================
+
+# Worst func path of each class at SS (setup) and FF (hold), the tiles timed
+# by their views as the sign-off times them
+.PHONY: path-classes path-classes-tile shift-hold shift-hold-tile
+path-classes:
+	scripts/path_classes.sh --level top --tiles views
+
+path-classes-tile:
+	scripts/path_classes.sh --level tile
+
+# Hold at FF in shift of every hop of every chain, flat on both netlists
+shift-hold:
+	scripts/shift_hold.sh --level top
+
+shift-hold-tile:
+	scripts/shift_hold.sh --level tile
+
+# ============================================================================
 # Sign-off of every level
 # ============================================================================
 

@@ -19,31 +19,10 @@ top_spef=
 tile_netlist=
 tile_spef=
 
-while [ $# -gt 0 ]; do
-  if [ $# -lt 2 ]; then
-    echo "flat_timing: $1 needs a value" >&2
-    exit 2
-  fi
-  case $1 in
-    --level)        level=$2 ;;
-    --modes)        modes=$2 ;;
-    --corners)      corners=$2 ;;
-    --constraints)  constraints=$2 ;;
-    --out)          out=$2 ;;
-    --top-netlist)  top_netlist=$2 ;;
-    --top-spef)     top_spef=$2 ;;
-    --tile-netlist) tile_netlist=$2 ;;
-    --tile-spef)    tile_spef=$2 ;;
-    *) echo "flat_timing: unknown option $1" >&2; exit 2 ;;
-  esac
-  shift 2
-done
+tool=flat_timing
+options="level modes corners constraints out top_netlist top_spef tile_netlist tile_spef"
+source scripts/level_options.sh
 
-case $level in
-  top)  block=dmap_top ;;
-  tile) block=dmap_tile ;;
-  *) echo "flat_timing: unknown level $level" >&2; exit 2 ;;
-esac
 out=${out:-build/flat_timing/$level}
 rm -rf "$out/reports" "$out/logs"
 mkdir -p "$out/reports" "$out/logs"

@@ -364,11 +364,12 @@ def connect(module, library, modules):
 # ============================================================================
 
 class Element:
-    def __init__(self, path, edge, clock, lockup):
+    def __init__(self, path, edge, clock, lockup, gates=()):
         self.path = path
         self.edge = edge
         self.clock = clock
         self.lockup = lockup
+        self.gates = gates
 
 
 class Segment:
@@ -382,19 +383,22 @@ class Tracer:
         self.modules = modules
         self.segments = {}
         self.clocks = {}
+        self.gates = {}
 
     def clock_of(self, module, net):
-        """Input port behind a clock net, and its inversion."""
+        """Input port behind a clock net, and its inversion. The clock gates
+        on the way are kept in gates under the same key."""
         key = (module.name, net)
         if key in self.clocks:
             return self.clocks[key]
-        start, inverted = net, 0
+        start, inverted, gates = net, 0, []
         for _ in range(1000):
             driver = module.drivers.get(net)
             if driver is None:
                 raise ChainError(f"clock net {start} of {module.name} has no driver")
             if driver[0] == "port":
                 self.clocks[key] = (net, inverted)
+                self.gates[key] = tuple(gates)
                 return net, inverted
             if driver[0] == "assign":
                 net = driver[1]
@@ -405,6 +409,7 @@ class Tracer:
                 inverted ^= bool(INVERTER.match(base))
                 net = inst.pins.get("A", "'z")
             elif CLOCK_GATE.match(base):
+                gates.append(inst.name)
                 net = inst.pins.get("CLK", "'z")
             else:
                 raise ChainError(f"clock net {start} of {module.name} comes from {inst.master} {inst.name}")
@@ -481,17 +486,21 @@ class Tracer:
                     raise ChainError(f"enters {inst.name} on {hop[2]}")
                 child = self.trace(self.modules[inst.master], chain)
                 for element in child.elements:
-                    clock, inverted = self.clock_of(module, inst.pins.get(element.clock[0], "'z"))
+                    net = inst.pins.get(element.clock[0], "'z")
+                    clock, inverted = self.clock_of(module, net)
+                    gates = tuple(f"{inst.name}/{gate}" for gate in element.gates) + self.gates[(module.name, net)]
                     segment.elements.append(Element(f"{inst.name}/{element.path}", element.edge,
-                                                    (clock, inverted ^ element.clock[1]), element.lockup))
+                                                    (clock, inverted ^ element.clock[1]), element.lockup, gates))
                 segment.inversions += child.inversions
                 net = inst.pins.get(end, "'z")
             else:
                 base = base_name(inst.master)
                 edge = (SCAN_FLOP.match(base) or LOCKUP.match(base)).group(1)
-                clock = self.clock_of(module, inst.pins.get("CLK", "'z"))
+                net = inst.pins.get("CLK", "'z")
+                clock = self.clock_of(module, net)
                 output = "QN" if "QN" in inst.pins else "Q"
-                segment.elements.append(Element(inst.name, edge, clock, bool(LOCKUP.match(base))))
+                segment.elements.append(Element(inst.name, edge, clock, bool(LOCKUP.match(base)),
+                                                self.gates[(module.name, net)]))
                 segment.inversions += output == "QN"
                 net = inst.pins.get(output, "'z")
             last = inst.name
@@ -682,17 +691,11 @@ def compare(sent, seen, delay, inverted):
 # Check of one level
 # ============================================================================
 
-def check(level, netlist, blocks, folder, limit, quiet=False):
-    """Returns the exit status and the results of every chain."""
-    def say(line):
-        if not quiet:
-            print(line, flush=True)
-
+def load(level, netlist, blocks, folder):
+    """Connected modules of a level, its top module and the cell models."""
     settings = LEVELS[level]
     design = settings["design"]
     os.makedirs(folder, exist_ok=True)
-    started = time.time()
-
     modules = {}
     for path in [netlist] + blocks:
         found, _ = read_netlist(path)
@@ -717,6 +720,19 @@ def check(level, netlist, blocks, folder, limit, quiet=False):
         library.update(read_model_ports(path))
     for module in modules.values():
         connect(module, library, modules)
+    return modules, top, sources
+
+
+def check(level, netlist, blocks, folder, limit, quiet=False):
+    """Returns the exit status and the results of every chain."""
+    def say(line):
+        if not quiet:
+            print(line, flush=True)
+
+    settings = LEVELS[level]
+    design = settings["design"]
+    started = time.time()
+    modules, top, sources = load(level, netlist, blocks, folder)
 
     # Static trace
     tracer = Tracer(modules)
@@ -797,6 +813,59 @@ def check(level, netlist, blocks, folder, limit, quiet=False):
     count = sum(result["elements"] for result in results)
     say(f"SCAN_SHIFT PASS {design}: {chains} chains, {count} elements")
     return 0, results
+
+
+# ============================================================================
+# Hop list
+# ============================================================================
+
+def sta_name(path):
+    """A hierarchical path as sta prints it, without the escapes"""
+    return re.sub(r"(^|/)\\", r"\1", path)
+
+
+def write_hops(level, netlist, blocks, target):
+    """Writes every hop of every chain, from the launching clock pin or scan
+    input port to the capturing pin or scan output port."""
+    settings = LEVELS[level]
+    modules, top, _ = load(level, netlist, blocks, os.path.join(BUILD, settings["design"], "hops"))
+    tracer = Tracer(modules)
+
+    def block_of(path):
+        head = path.split("/", 1)[0]
+        index = top.by_name.get(head)
+        return head if index is not None and top.instances[index].master in modules else ""
+
+    lines = [f"design {settings['design']}", f"netlist {os.path.relpath(netlist, ROOT)}"]
+    hops = 0
+    for chain in range(settings["chains"]):
+        elements = tracer.trace(top, chain).elements
+        lines.append(f"chain {chain} {len(elements)}")
+        points = [("port", f"scan_in[{chain}]", f"scan_in[{chain}]", "-", "")]
+        for element in elements:
+            name = sta_name(element.path)
+            gates = ",".join(sta_name(gate) for gate in element.gates) or "-"
+            kind = "lockup" if element.lockup else "flop"
+            capture = f"{name}/{'D' if element.lockup else 'SI'}"
+            points.append((kind, f"{name}/CLK", capture, gates, block_of(element.path)))
+        points.append(("port", f"scan_out[{chain}]", f"scan_out[{chain}]", "-", ""))
+        for index, (launch, capture) in enumerate(zip(points, points[1:])):
+            kinds = {launch[0], capture[0]}
+            if "port" in kinds:
+                kind = "port"
+            elif "lockup" in kinds:
+                kind = "lockup"
+            elif launch[4] != capture[4]:
+                kind = "tile"
+            else:
+                kind = "flop"
+            lines.append(f"hop {chain} {index} {kind} {launch[1]} {capture[2]} {launch[3]} {capture[3]}")
+            hops += 1
+
+    os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"scan_shift: {hops} hops of {settings['chains']} chains written to {target}")
 
 
 # ============================================================================
@@ -909,6 +978,7 @@ def main():
     parser.add_argument("--tile-netlist", help="tile netlist used by the top (default: build/dmap_tile/6_final.v)")
     parser.add_argument("--timeout", type=int, default=SIMULATE_LIMIT, help="simulation limit in seconds")
     parser.add_argument("--self-test", action="store_true", help="run the bad-input cases on the tile, each of which must fail")
+    parser.add_argument("--hops", metavar="FILE", help="write every hop of every chain to FILE and simulate nothing")
     args = parser.parse_args()
 
     settings = LEVELS[args.level]
@@ -921,9 +991,12 @@ def main():
             if args.level != "tile":
                 raise CheckError("the bad-input cases are tile cases")
             return self_test(netlist, args.timeout)
+        if args.hops:
+            write_hops(args.level, netlist, blocks, args.hops)
+            return 0
         status, _ = check(args.level, netlist, blocks, os.path.join(BUILD, settings["design"]), args.timeout)
         return status
-    except CheckError as error:
+    except (CheckError, ChainError) as error:
         print(f"SCAN_SHIFT FAIL {settings['design']}: cannot run: {error}")
         return 2
     except Exception as error:

@@ -67,6 +67,12 @@ step scan_shift_case   python3 scripts/scan_shift.py --level tile --self-test
 step scan_shift_top    python3 scripts/scan_shift.py --level top
 
 step_wait top_signoff
+step path_classes      scripts/path_classes.sh --level top --tiles views
+step path_classes_case tests/cases/path_classes/run_case.sh inner_start tile
+step shift_hold_tile   scripts/shift_hold.sh --level tile
+step shift_hold_top    scripts/shift_hold.sh --level top
+step shift_hold_case   tests/cases/shift_hold/run_case.sh foreign_hop tile
+step shift_hold_mode_case tests/cases/shift_hold/run_case.sh scan_en_low tile
 step vt_top            make vt-top
 step_wait tile_vt_signoff
 step_background top_vt_signoff signoff run signoff/dmap_top_vt.toml -j "$top_jobs" --out build/signoff/dmap_top_vt

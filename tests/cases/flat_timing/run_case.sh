@@ -11,15 +11,9 @@ cd "$(dirname "$0")/../../.."
 
 name=${1:?case name}
 level=${2:-tile}
-case $level in
-  top)  block=dmap_top ;;
-  tile) block=dmap_tile ;;
-  *) echo "run_case: unknown level $level" >&2; exit 2 ;;
-esac
+tool=flat_timing
+source tests/cases/expect_failure.sh
 
-out=build/flat_timing/cases/$name
-rm -rf "$out"
-mkdir -p "$out/constraints"
 options=(--level "$level" --modes func --corners slow --out "$out")
 
 case $name in
@@ -50,14 +44,4 @@ case $name in
   *) echo "run_case: unknown case $name" >&2; exit 2 ;;
 esac
 
-if scripts/flat_timing.sh "${options[@]}" > "$out/check.log" 2>&1; then
-  echo "flat_timing case $name: the check passed on a bad input"
-  exit 1
-fi
-if ! grep -q "$expect" "$out/check.log"; then
-  echo "flat_timing case $name: the check failed, but not with '$expect'"
-  tail -n 8 "$out/check.log"
-  exit 1
-fi
-grep -m 1 "$expect" "$out/check.log"
-echo "flat_timing case $name: failed as expected"
+expect_failure "$expect" "$out/check.log" scripts/flat_timing.sh "${options[@]}"
