@@ -523,6 +523,11 @@ Clock report             ``scripts/clock_report.tcl`` (report only) insertion an
 Hand-off SDC             ``scripts/handoff_sdc.sh``  a port's setup or hold slack, the worst
                                                      slack or a ``check_setup`` count differs
                                                      from the source SDC's at SS, TT or FF
+Path classes             ``scripts/path_classes.sh`` (report) a top path falls in no class, or
+                                                     the worst path lies outside every class
+Scan hop hold            ``scripts/shift_hold.sh``   a hop is not in the timing graph, a chain
+                                                     flop is not shifting, a hop stays untimed,
+                                                     or a hop's hold at FF in shift is negative
 ======================== =========================== ===========================================
 
 The checks have known limits. The scan shift simulation has zero delay, so
@@ -543,6 +548,15 @@ detected. The hand-off SDC check allows 0.1 ps for rounding and, at TT and
 FF, the difference between the clock arrivals of the SS reference register
 and of the register that the source SDC picks at that corner, so a budget
 error smaller than that difference is caught only at SS.
+
+In ``shift`` mode every clock gate has its SE pin at 1, and sta then passes
+no rising edge through it, so the registers behind the gates are unclocked
+in sta and their scan hops untimed. Flat timing reads the same constraints
+and leaves those hops out. The scan hop hold report times them again with
+``scan_en`` released and case analysis 1 on every scan flop's SE pin, which
+leaves the gates open as they are while shifting. The sign-off times them in
+its own ``shift`` mode. The path class report times the tiles by their
+views, as the sign-off does, and the scan hop hold report times them flat.
 
 9.2 RTL freeze
 --------------

@@ -148,7 +148,8 @@ rebuilds both levels to GDS as far as their inputs changed, runs `signoff
 run` on the tile beside the top's build and on the top beside the tile's Vt
 recovery ECO and the project's own checks (specification, section 9.1):
 scan shift simulation of every chain, flat timing of both final netlists
-and SPEFs at SS and FF, the four-state reset check, Vt mix, layout targets,
+and SPEFs at SS and FF, the path class report and the hold of every scan
+hop in shift, the four-state reset check, Vt mix, layout targets,
 label latency and the clock report, each with its bad-input case. It then
 runs the top's Vt ECO on the tile's ECO views, signs off `dmap_tile_vt` and
 `dmap_top_vt`, times the ECO netlists flat, writes the hand-off views and
@@ -178,8 +179,11 @@ Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
 `build/dmap_tile_vt/`), `make signoff-tile-vt`, `make place-top`,
 `make groute-top`, `make cts-top`, `make route-top`, `make eco-top` (the
 repair stage on the routed top), `make final-top`, `make vt-top` (the top's
-Vt ECO into `build/dmap_top_vt/`), `make signoff-top-vt` and
-`make leakage-record`. Each block runs at a fixed thread count (tile 4,
+Vt ECO into `build/dmap_top_vt/`), `make signoff-top-vt`,
+`make leakage-record`, `make path-classes` (the worst func path of each
+path class at SS and FF, the tiles timed by their views) and
+`make shift-hold` (hold at FF in shift of every hop of every scan chain,
+flat), both also as `-tile` targets. Each block runs at a fixed thread count (tile 4,
 top 8). In run R22 the tile's rebuild repeated its netlist exactly, but not
 its database (see Status). `build/` may be a link to a cache
 folder; every result is rebuilt from committed files.
