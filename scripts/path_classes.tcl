@@ -33,7 +33,7 @@ foreach cell [get_cells -hierarchical *] {
 }
 foreach cell [all_registers -cells] {
   set master [get_property $cell ref_name]
-  if {$master ne "dmap_tile" && $master ne $sram_master} {
+  if {$master ne "dmap_tile" && $master ne $sram_master && ![string match ICG* $master]} {
     dict lappend kind_cells register $cell
   }
 }
