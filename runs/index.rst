@@ -47,6 +47,7 @@ R22   dmap_tile    5efa03a    sign-off     +92.8      0              +13.4      
 R22   dmap_top     5efa03a    sign-off     +33.7      0              +1.7       0      0      22,371       r22_clean_signoff
 R22   dmap_tile    5efa03a    Vt ECO       +61.9      0              +13.4      0      0      849          r22_clean_signoff
 R22   dmap_top     5efa03a    Vt ECO       +12.9      0              +1.9       0      0      22,371       r22_clean_signoff
+R26   dmap_top     74abbcb    path report  +34.1      0              +1.7                                  r26_path_classes
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that
@@ -72,3 +73,10 @@ without the tile's wires.
 they serve (``scripts/hold_causes.tcl``): about half the hold buffers serve
 scan hops, and 1,630 balance buffers delay leaf groups that hold no port
 register.
+
+``r26_path_classes`` times the top of release 1.0, rebuilt, by path class
+and the hold of every scan hop in ``shift``. Its WNS and hold are the path
+class report's, with the tiles' views and the flow's SPEF. It finds 12,979
+of the 13,101 scan hops untimed in sta's ``shift`` mode, where the clock
+gates pass no rising edge, and times them with the gates open (worst
++1.7 ps at FF).

@@ -68,6 +68,11 @@ What is open or weak, each with its figure:
   R22 two scan-out buffers were created in the other order and some
   extracted capacitances differ in the fifth digit from the kept build.
 * `eco/vt_top.tcl` and `eco/vt_tile.tcl` still share about 50 lines.
+* Flat timing's `shift` sessions leave 12,979 of the top's 13,101 scan
+  hops (781 of the tile's 786) untimed, because sta passes no rising edge
+  through a clock gate whose SE pin is held at 1. The sign-off times them,
+  and so does `scripts/shift_hold.sh`, with SE released on the gates
+  (worst +1.7 ps at FF, run R26).
 
 Rows of the table below that name R12 or earlier have not been measured
 again.
@@ -87,6 +92,8 @@ again.
 | Top setup at SS, func | WNS >= 0 at 941 ps | +33.7 ps (sign-off), +20.2 ps flat | R22 (commit 5efa03a) |
 | Top hold | met at SS and FF | +1.7 ps at FF in func and shift (sign-off); flat +1.7 ps func, +11.1 ps shift | R22 |
 | Flat timing, both netlists and SPEF | passes at SS and FF, both modes | pass | R22, `scripts/flat_timing.sh` |
+| Scan hop hold in shift | met | 13,101 hops, worst +1.7 ps, 12,979 of them timed with the gates' SE released | R26, `scripts/shift_hold.sh` |
+| Worst path of each class | | setup at SS: scan_in[3] to a packer skid SI, +34.1 ps (functional: rst_n, +43.7 ps); hold at FF: a packer scan hop, +1.7 ps (functional: +7.2 ps) | R26, `scripts/path_classes.sh` |
 | Top port-register skew | 30 ps against the mean | clk +21.3 / +15.1 ps, ring_clk +21.5 / +15.3 ps (SS / FF) | R22, `scripts/clock_report.tcl` |
 | Top clock slew at TT | at most 60 ps | 42.8 ps | R22 |
 | Top slew at SS | at most 320 ps | 286.7 ps | R22 |
