@@ -32,7 +32,8 @@ Scan hop hold top and tile ``6_final.v``, flat             top ``6_final.spef``,
 ============= ============================================ ===========================================
 
 Every loaded net was annotated (15 nets without loads left out, as in flat
-timing).
+timing). On the top the path class report took about 3 minutes (its two
+sessions side by side) and the scan hop hold report 3 minutes 15 seconds.
 
 2 Path classes
 --------------

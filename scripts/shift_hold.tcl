@@ -69,11 +69,6 @@ puts "$check: $session [llength $hops] hops of [dict size $chain_sizes] chains f
 # Hops in the timing graph
 # ============================================================================
 
-# A port, or an instance pin by its hierarchical name
-proc graph_pin {name} {
-  return [sta::find_pin $name]
-}
-
 proc instance_of {name} {
   if {[regexp {^scan_(in|out)\[\d+\]$} $name]} { return "" }
   return [string range $name 0 [string last / $name]-1]
@@ -81,23 +76,22 @@ proc instance_of {name} {
 
 # Every hop must be a connection in the graph, whatever the clocks: the
 # launching pin must be among the capturing pin's start points.
-set launch_pins {}
 set capture_pins {}
 foreach hop $hops {
   lassign $hop chain index kind from to
   foreach name [list $from $to] {
-    if {[graph_pin $name] eq "NULL"} {
+    if {[sta::find_pin $name] eq "NULL"} {
       fail "hop $chain.$index: $name is not in the timing graph"
     }
   }
   set starts {}
-  foreach start [get_fanin -to [graph_pin $to] -startpoints_only -flat -trace_arcs all] {
+  foreach start [get_fanin -to [sta::find_pin $to] -startpoints_only -flat -trace_arcs all] {
     lappend starts [get_full_name $start]
   }
   if {$from ni $starts} {
     fail "hop $chain.$index: no path from $from to $to in the timing graph"
   }
-  lappend capture_pins [graph_pin $to]
+  lappend capture_pins [sta::find_pin $to]
 }
 
 # Every chain flop must be shifting, with its SE pin at 1 by the constraints.
@@ -137,7 +131,7 @@ proc hop_slack {paths from to} {
   if {![dict exists $paths $to]} { return "" }
   lassign [dict get $paths $to] slack start
   if {$start eq $from} { return $slack }
-  set path_ends [find_timing_paths -from [graph_pin $from] -to [graph_pin $to] -path_delay min -endpoint_path_count 1]
+  set path_ends [find_timing_paths -from [sta::find_pin $from] -to [sta::find_pin $to] -path_delay min -endpoint_path_count 1]
   if {![llength $path_ends]} { return "" }
   return [expr {[[lindex $path_ends 0] slack] * 1e12}]
 }
@@ -211,7 +205,7 @@ if {[llength $gated_hops]} {
 
   set pins {}
   foreach hop $gated_hops {
-    lappend pins [graph_pin [lindex $hop 4]]
+    lappend pins [sta::find_pin [lindex $hop 4]]
   }
   set paths [hold_paths $pins]
   foreach hop $gated_hops {
