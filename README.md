@@ -75,6 +75,11 @@ What is open or weak, each with its figure:
   been rebuilt or signed off on these views, and its tree will clock the
   tiles about 7 ps earlier at SS by their insertion.
 * `eco/vt_top.tcl` and `eco/vt_tile.tcl` still share about 50 lines.
+* Flat timing's `shift` sessions leave 12,979 of the top's 13,101 scan
+  hops (781 of the tile's 786) untimed, because sta passes no rising edge
+  through a clock gate whose SE pin is held at 1. The sign-off times them,
+  and so does `scripts/shift_hold.sh`, with SE released on the gates
+  (worst +1.7 ps at FF, run R26).
 
 Rows of the table below that name R12 or earlier have not been measured
 again.
@@ -94,6 +99,8 @@ again.
 | Top setup at SS, func | WNS >= 0 at 941 ps | +33.7 ps (sign-off), +20.2 ps flat | R22 (commit 5efa03a) |
 | Top hold | met at SS and FF | +1.7 ps at FF in func and shift (sign-off); flat +1.7 ps func, +11.1 ps shift | R22 |
 | Flat timing, both netlists and SPEF | passes at SS and FF, both modes | pass | R22, `scripts/flat_timing.sh` |
+| Scan hop hold in shift | met | 13,101 hops, worst +1.7 ps, 12,979 of them timed with the gates' SE released | R26, `scripts/shift_hold.sh` |
+| Worst path of each class | | setup at SS: scan_in[3] to a packer skid SI, +34.1 ps (functional: rst_n, +43.7 ps); hold at FF: a packer scan hop, +1.7 ps (functional: +7.2 ps) | R26, `scripts/path_classes.sh` |
 | Top port-register skew | 30 ps against the mean | clk +21.3 / +15.1 ps, ring_clk +21.5 / +15.3 ps (SS / FF) | R22, `scripts/clock_report.tcl` |
 | Top clock slew at TT | at most 60 ps | 42.8 ps | R22 |
 | Top slew at SS | at most 320 ps | 286.7 ps | R22 |
@@ -168,7 +175,8 @@ rebuilds both levels to GDS as far as their inputs changed, runs `signoff
 run` on the tile beside the top's build and on the top beside the tile's Vt
 recovery ECO and the project's own checks (specification, section 9.1):
 scan shift simulation of every chain, flat timing of both final netlists
-and SPEFs at SS and FF, the four-state reset check, Vt mix, layout targets,
+and SPEFs at SS and FF, the path class report and the hold of every scan
+hop in shift, the four-state reset check, Vt mix, layout targets,
 label latency and the clock report, each with its bad-input case. It then
 runs the top's Vt ECO on the tile's ECO views, signs off `dmap_tile_vt` and
 `dmap_top_vt`, times the ECO netlists flat, writes the hand-off views and
@@ -198,9 +206,12 @@ Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
 `build/dmap_tile_vt/`), `make signoff-tile-vt`, `make place-top`,
 `make groute-top`, `make cts-top`, `make route-top`, `make eco-top` (the
 repair stage on the routed top), `make final-top`, `make vt-top` (the top's
-Vt ECO into `build/dmap_top_vt/`), `make signoff-top-vt` and
-`make leakage-record`. Each block runs at a fixed thread count (tile 4,
-top 8). Two builds of the tile at that count are byte-identical (R23), as
-`openroad -python -exit scripts/repeat_check.py FIRST SECOND` shows on two
-tile build folders. `build/` may be a link to a cache folder, and every
-result is rebuilt from committed files.
+Vt ECO into `build/dmap_top_vt/`), `make signoff-top-vt`,
+`make leakage-record`, `make path-classes` (the worst func path of each
+path class at SS and FF, the tiles timed by their views) and
+`make shift-hold` (hold at FF in shift of every hop of every scan chain,
+flat), both also as `-tile` targets. Each block runs at a fixed thread
+count (tile 4, top 8). Two builds of the tile at that count are
+byte-identical (R23), as `openroad -python -exit scripts/repeat_check.py
+FIRST SECOND` shows on two tile build folders. `build/` may be a link to a
+cache folder, and every result is rebuilt from committed files.
