@@ -363,6 +363,18 @@ views-check: views
 	scripts/handoff_check.sh --handoff $(handoff) --tile-vt $(tile_vt)
 
 # ============================================================================
+# Power and area by cell class
+# ============================================================================
+
+# Each configuration's sign-off run and database, split by level and class
+.PHONY: power-breakdown
+
+power_configs ?= dmap_tile dmap_top dmap_tile_vt dmap_top_vt
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(foreach name,$(power_configs),--config signoff/$(name).toml) --out build/power_breakdown
+
+# ============================================================================
 # Sign-off of every level
 # ============================================================================
 

@@ -67,6 +67,8 @@ step scan_shift_case   python3 scripts/scan_shift.py --level tile --self-test
 step scan_shift_top    python3 scripts/scan_shift.py --level top
 
 step_wait top_signoff
+step power_breakdown   make power-breakdown power_configs="dmap_tile dmap_top"
+step power_breakdown_case tests/cases/power_breakdown/run_case.sh duplicated_row
 step vt_top            make vt-top
 step_wait tile_vt_signoff
 step_background top_vt_signoff signoff run signoff/dmap_top_vt.toml -j "$top_jobs" --out build/signoff/dmap_top_vt
@@ -75,6 +77,7 @@ step flat_timing_eco   scripts/flat_timing.sh --out build/flat_timing/top_vt \
   --top-netlist build/dmap_top_vt/6_final.v --top-spef build/dmap_top_vt/6_final.spef \
   --tile-netlist build/dmap_tile_vt/6_final.v --tile-spef build/dmap_tile_vt/6_final.spef
 step_wait top_vt_signoff
+step power_breakdown_vt make power-breakdown power_configs="dmap_tile_vt dmap_top_vt"
 
 # ============================================================================
 # Hand-off views
