@@ -201,9 +201,11 @@ PHYSICAL_TYPE = re.compile(r"^(CORE_SPACER|CORE_WELLTAP|ENDCAP)")
 HOLD_MASTER = re.compile(r"^HB\d")
 
 
+# A name rule matches at the start of any level of the instance's name, since
+# the tree builder puts a hierarchical net's name into its buffers' names
 def named(pattern):
-    expression = re.compile(pattern)
-    return lambda cell: bool(expression.match(cell["leaf"]))
+    expression = re.compile(rf"(?:^|/)(?:{pattern})")
+    return lambda cell: bool(expression.search(cell["name"]))
 
 
 def master(pattern):
@@ -230,8 +232,9 @@ RULES = [
     ("lockup", "register", "lock-up flops", "name scan_lockup_N", named(r"scan_lockup_\d+$")),
     ("register", "register", "flops and latches", "master DFF*, SDF*, ASYNC_DFF*, DHL*, DLL*",
      master(SEQUENTIAL.pattern)),
-    ("hold", "hold", "hold buffers", "name holdN or mend_hold_N, or master HB*",
-     lambda cell: bool(re.match(r"(hold\d+|mend_hold_\d+)$", cell["leaf"]) or HOLD_MASTER.match(cell["master"]))),
+    ("hold", "hold", "from repair_timing -hold", "name holdN", named(r"hold\d+$")),
+    ("mend", "hold", "delay cells of the repair stage", "name mend_hold_N", named(r"mend_hold_\d+$")),
+    ("delay_cell", "hold", "other delay cells", "master HB*", master(HOLD_MASTER.pattern)),
     ("port", "repair", "port buffers", "name inputN, outputN, scan_out_buffer_N",
      named(r"(input\d+|output\d+|scan_out_buffer_\d+)$")),
     ("repair", "repair", "repair buffers",
@@ -258,7 +261,8 @@ SYNTHESIS_NAME = re.compile(r"(_\d+_|.*\$_\w+|.*\$\w+\$.*)$")
 def classify(cells):
     overlaps = {}
     for cell in cells:
-        cell["leaf"] = plain(cell["instance"]).rsplit("/", 1)[-1]
+        cell["name"] = plain(cell["instance"])
+        cell["leaf"] = cell["name"].rsplit("/", 1)[-1]
         matched = [rule for rule in RULES[:-1] if rule[4](cell)]
         winner = matched[0] if matched else RULES[-1]
         cell["rule"] = winner[0]

@@ -173,6 +173,18 @@ source at SS, TT and FF. `make views-check` reads the GDS and LEF back in
 KLayout and times each Liberty view, with its companion for hold, against
 the netlist and SPEF (`scripts/handoff_check.sh`).
 
+    make power-breakdown
+
+splits the power of each sign-off run at TT on the workload, and the cell
+area of its final database, by level (SRAMs, tiles, the level's own cells)
+and by cell class (clock tree, registers, hold buffers, port and repair
+buffers, other logic, and fill, decap and taps apart), with
+`scripts/power_breakdown.py`. It fails unless every instance of the run's
+`power/instances.tsv` is counted once and the shares add up to the run's
+power. `power_configs` names the configurations (all four by default), and
+the tables go to `build/power_breakdown/NAME/` as CSV and reStructuredText.
+`make signoff` runs it after each pair of sign-off runs.
+
 Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
 `make views-tile`, `make vt-tile` (the tile's Vt recovery ECO into
 `build/dmap_tile_vt/`), `make signoff-tile-vt`, `make place-top`,
