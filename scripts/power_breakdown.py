@@ -105,6 +105,25 @@ def read_toml(path):
         return tomllib.load(channel)
 
 
+# A configuration with its included files, whose tables add up
+def read_config(path):
+    config = read_toml(path)
+    includes = config.pop("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        merge(config, read_config(include))
+    return config
+
+
+def merge(target, source):
+    for key, value in source.items():
+        if isinstance(value, dict) and isinstance(target.get(key), dict):
+            merge(target[key], value)
+        elif isinstance(value, list) and isinstance(target.get(key), list):
+            target[key] = target[key] + value
+        elif key not in target:
+            target[key] = value
+
+
 def read_json(path):
     if not os.path.isfile(path):
         raise BreakdownError(f"{path} is missing")
@@ -295,7 +314,7 @@ def near(value, reference):
 
 
 def breakdown(config_path, runs, threads):
-    config = read_toml(config_path)
+    config = read_config(config_path)
     name = config.get("name", os.path.basename(config_path)[:-len(".toml")])
     database = config.get("files", {}).get("odb")
     if not database:
@@ -317,11 +336,15 @@ def breakdown(config_path, runs, threads):
     signoff["placed"] = figure(report, "placed_cells", report_path)
     rows = read_instances(os.path.join(folder, "power", "instances.tsv"))
 
-    # Hardened macros count with their own run's power
-    hardened = {}
+    # Power that the sign-off adds to each instance of a macro: a hardened
+    # one's own run, unless the configuration's power.macro_mw names it
+    added = {}
     for macro in config.get("macro", []):
         if macro.get("gds"):
-            hardened[macro["name"]] = macro_run(macro, runs)
+            run, power = macro_run(macro, runs)
+            added[macro["name"]] = (f"run {run}", power)
+    for master_name, power in config.get("power", {}).get("macro_mw", {}).items():
+        added[master_name] = ("power.macro_mw", power)
 
     with tempfile.TemporaryDirectory() as scratch:
         cells = dump(database, clock_ports, threads, scratch)
@@ -350,8 +373,8 @@ def breakdown(config_path, runs, threads):
         power = list(rows[plain(cell["instance"])][1])
         area = float(cell["area_um2"])
         if cell["block"] == "1":
-            if cell["master"] in hardened:
-                power[3] += hardened[cell["master"]][1]
+            if cell["master"] in added:
+                power[3] += added[cell["master"]][1]
             levels.setdefault(cell["master"], Total()).add(area, power)
             continue
         classes[cell["rule"]].add(area, power)
@@ -379,7 +402,8 @@ def breakdown(config_path, runs, threads):
     return {
         "name": name, "config": config_path, "database": database, "report": report_path,
         "signoff": signoff, "levels": levels, "classes": classes, "groups": groups,
-        "hardened": hardened, "overlaps": overlaps, "strange": strange, "whole": whole,
+        "top_hold": sum(1 for cell in own if cell["rule"] == "hold" and "/" not in cell["name"]),
+        "added": added, "overlaps": overlaps, "strange": strange, "whole": whole,
     }
 
 
@@ -390,9 +414,9 @@ def breakdown(config_path, runs, threads):
 def level_rows(result):
     rows = []
     for master_name, total in sorted(result["levels"].items()):
-        if master_name in result["hardened"]:
-            run, power = result["hardened"][master_name]
-            label = f"{master_name} instances (each {power:.3f} mW from run {run})"
+        if master_name in result["added"]:
+            source, power = result["added"][master_name]
+            label = f"{master_name} (each +{power:.3f} mW, {source})"
         else:
             label = f"{master_name} instances"
         rows.append((label, total))
@@ -478,16 +502,20 @@ def write_outputs(result, out):
         f"``power/instances.tsv``) and the cells of {result['database']}. The sign-off gives "
         f"{signoff['total']:.3f} mW, and the rows below add up to {whole:.3f} mW with each "
         f"instance counted once.")
-    if result["hardened"]:
+    if result["added"]:
         opening += (
-            " A hardened macro counts with its own run's power added to its view's, "
-            "as the sign-off counts it, so its internal, switching and leakage columns "
-            "hold the view's share alone.")
+            " As in the sign-off, a hardened macro counts with its own run's power added "
+            "to its view's, and a macro that the configuration's power.macro_mw names "
+            "with that figure added. Those additions appear in the total alone, so the "
+            "internal, switching and leakage columns of a macro hold its view's share.")
+    classes = result["classes"]
     counts = (
-        f"The level places {placed} standard cells of its own and {macros} macros, "
-        f"{placed + macros} in all (the sign-off's placed_cells: {signoff['placed']:.0f}), "
-        f"besides {groups['physical'].count} fill, decap and tap cells. "
-        f"Of its own cells {hold} are hold buffers.")
+        f"The level places {placed} standard cells of its own (the sign-off's placed_cells: "
+        f"{signoff['placed']:.0f}) and {macros} macros, besides {groups['physical'].count} fill, "
+        f"decap and tap cells. Of its own cells {hold} are hold buffers: {classes['hold'].count} "
+        f"named holdN, {result['top_hold']} of them at the top of the hierarchy (the flow's "
+        f"reports count those alone), {classes['mend'].count} named mend_hold_N and "
+        f"{classes['delay_cell'].count} other delay cells.")
     split = (
         f"The sign-off's own split gives {signoff['clock']:.3f} mW to cells that drive a clock, "
         f"{signoff['sequential']:.3f} mW to registers and {signoff['macro']:.3f} mW to macros "
