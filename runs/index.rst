@@ -72,3 +72,7 @@ without the tile's wires.
 they serve (``scripts/hold_causes.tcl``): about half the hold buffers serve
 scan hops, and 1,630 balance buffers delay leaf groups that hold no port
 register.
+
+``r25_power_baseline`` splits the sign-off power and the cell area of
+release 1.0's rebuild (R25) by level and cell class, before and after the
+Vt ECOs (``scripts/power_breakdown.py``).
