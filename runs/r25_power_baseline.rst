@@ -6,14 +6,16 @@ R25 power and area baseline of release 1.0
 ==========================================
 
 Run R25 is release 1.0's rebuild of commit 74abbcb, ``make signoff`` in a
-clean clone with an empty build folder. Both levels and both Vt ECOs were
+clone of that commit. Both levels and both Vt ECOs were
 rebuilt, and ``signoff run`` gave ``SIGNOFF PASS`` on ``dmap_tile`` (28
-checks), ``dmap_tile_vt`` (29) and ``dmap_top`` (30 checks, setup +33.7 ps,
-hold +1.7 ps, power 134.25 mW).
+checks), ``dmap_tile_vt`` (29), ``dmap_top`` (30 checks, setup +33.7 ps,
+hold +1.7 ps, power 134.25 mW) and ``dmap_top_vt`` (31 checks, setup
++12.9 ps, hold +1.9 ps, power 133.98 mW).
 ``scripts/power_breakdown.py`` splits each run's power at TT on the
 workload (``build/signoff/NAME/power/instances.tsv``) and the cells of its
-final database by level and by cell class. It was run on copies of R25's
-databases and sign-off folders, with the script of commit a8d1b15.
+final database by level and by cell class. ``make power-breakdown`` ran it
+on copies of R25's four databases and sign-off folders, and passed on all
+four.
 
 How the cells are counted
 -------------------------
@@ -47,51 +49,59 @@ figures within one part in a million.
 Top level
 ---------
 
-The table below splits ``dmap_top`` by level.
+The table below splits ``dmap_top`` by level, with the leakage and total
+of ``dmap_top_vt`` (the top after its Vt ECO, with the tiles after theirs)
+in the last two columns. The ECO changes no count or area.
 
-=================== ====== ========== ============= ============== ============ ==========
-Item                Cells  Area (um2) Internal (mW) Switching (mW) Leakage (uW) Total (mW)
-=================== ====== ========== ============= ============== ============ ==========
-dmap_tile           8      11324.7    0.000         0.000          0.000        27.083
-fakeram7_128x64     16     5778.4     45.904        0.080          2062.400     88.046
-own standard cells  29888  5141.5     12.188        6.914          18.743       19.120
-physical-only cells 129617 27114.0    0.000         0.000          0.000        0.000
-=================== ====== ========== ============= ============== ============ ==========
+=================== ====== ========== ============= ============== ============ ========== =================== ==========
+Item                Cells  Area (um2) Internal (mW) Switching (mW) Leakage (uW) Total (mW) After: leakage (uW) Total (mW)
+=================== ====== ========== ============= ============== ============ ========== =================== ==========
+dmap_tile           8      11324.7    0.000         0.000          0.000        27.083     0.000               26.899
+fakeram7_128x64     16     5778.4     45.904        0.080          2062.400     88.046     2062.400            88.046
+own standard cells  29888  5141.5     12.188        6.914          18.743       19.120     14.335              19.036
+physical-only cells 129617 27114.0    0.000         0.000          0.000        0.000      0.000               0.000
+=================== ====== ========== ============= ============== ============ ========== =================== ==========
 
 The top's own cells draw 19.12 mW of the block's 134.25 mW, and the
 SRAMs and tiles 115.13 mW (the sign-off's ``macro_power_mw``). R22 gave
 134.3 mW and 115.1 mW, which leaves the same 19.2 mW to the top's own
-cells within rounding. The top's own cells split by class as follows.
+cells within rounding. After both Vt ECOs the block draws 133.98 mW
+(R22: 134.0 mW), the top's own cells 19.04 mW and each tile 3.362 mW. The
+top's own cells split by class as follows.
 
-============================================= ====== ========== ============= ============== ============ ==========
-Item                                          Cells  Area (um2) Internal (mW) Switching (mW) Leakage (uW) Total (mW)
-============================================= ====== ========== ============= ============== ============ ==========
-clock tree: SRAM clock buffers                16     3.7        0.095         0.282          0.056        0.377
-clock tree: leaf-balance buffers              1126   197.0      1.939         0.877          3.688        2.820
-clock tree: insertion-delay buffers           84     19.6       0.464         0.190          0.296        0.655
-clock tree: clock driver copies               23     5.1        0.086         0.017          0.075        0.104
-clock tree: dummy loads of the tree           619    64.4       0.287         0.000          2.425        0.289
-clock tree: root and branch buffers           1075   246.2      2.641         1.203          5.226        3.848
-clock tree: clock gates                       170    44.6       0.121         0.048          0.049        0.168
-clock tree: other cells on clock nets         2      0.3        0.002         0.002          0.041        0.004
-clock tree                                    3115   580.9      5.635         2.619          11.855       8.266
-registers: lock-up flops                      251    73.2       0.004         0.000          0.050        0.004
-registers: flops and latches                  6633   2425.8     4.864         0.816          1.958        5.682
-registers                                     6884   2499.0     4.868         0.816          2.008        5.686
-hold buffers: from repair_timing -hold        4165   425.1      0.203         0.260          0.140        0.463
-hold buffers: delay cells of the repair stage 134    13.5       0.014         0.009          0.003        0.023
-hold buffers                                  4299   438.6      0.217         0.269          0.143        0.486
-port and repair buffers: port buffers         1106   80.8       0.227         0.905          0.856        1.133
-port and repair buffers: repair buffers       2525   462.6      0.231         1.434          2.852        1.667
-port and repair buffers                       3631   543.5      0.457         2.339          3.708        2.800
-other logic                                   11959  1079.5     1.010         0.871          1.030        1.882
-physical-only cells                           129617 27114.0    0.000         0.000          0.000        0.000
-============================================= ====== ========== ============= ============== ============ ==========
+============================================= ====== ========== ============= ============== ============ ========== =================== ==========
+Item                                          Cells  Area (um2) Internal (mW) Switching (mW) Leakage (uW) Total (mW) After: leakage (uW) Total (mW)
+============================================= ====== ========== ============= ============== ============ ========== =================== ==========
+clock tree: SRAM clock buffers                16     3.7        0.095         0.282          0.056        0.377      0.056               0.377
+clock tree: leaf-balance buffers              1126   197.0      1.939         0.877          3.688        2.820      3.688               2.820
+clock tree: insertion-delay buffers           84     19.6       0.464         0.190          0.296        0.655      0.296               0.655
+clock tree: clock driver copies               23     5.1        0.086         0.017          0.075        0.104      0.075               0.104
+clock tree: dummy loads of the tree           619    64.4       0.287         0.000          2.425        0.289      0.446               0.245
+clock tree: root and branch buffers           1075   246.2      2.641         1.203          5.226        3.848      5.226               3.843
+clock tree: clock gates                       170    44.6       0.121         0.048          0.049        0.168      0.049               0.168
+clock tree: other cells on clock nets         2      0.3        0.002         0.002          0.041        0.004      0.041               0.004
+clock tree                                    3115   580.9      5.635         2.619          11.855       8.266      9.876               8.216
+registers: lock-up flops                      251    73.2       0.004         0.000          0.050        0.004      0.050               0.004
+registers: flops and latches                  6633   2425.8     4.864         0.816          1.958        5.682      1.958               5.682
+registers                                     6884   2499.0     4.868         0.816          2.008        5.686      2.008               5.686
+hold buffers: from repair_timing -hold        4165   425.1      0.203         0.260          0.140        0.463      0.119               0.463
+hold buffers: delay cells of the repair stage 134    13.5       0.014         0.009          0.003        0.023      0.003               0.023
+hold buffers                                  4299   438.6      0.217         0.269          0.143        0.486      0.122               0.485
+port and repair buffers: port buffers         1106   80.8       0.227         0.905          0.856        1.133      0.083               1.118
+port and repair buffers: repair buffers       2525   462.6      0.231         1.434          2.852        1.667      1.283               1.647
+port and repair buffers                       3631   543.5      0.457         2.339          3.708        2.800      1.366               2.765
+other logic                                   11959  1079.5     1.010         0.871          1.030        1.882      0.963               1.883
+physical-only cells                           129617 27114.0    0.000         0.000          0.000        0.000      0.000               0.000
+============================================= ====== ========== ============= ============== ============ ========== =================== ==========
 
 The clock tree is 8.27 mW, 43% of the top's own power, and the registers
 5.69 mW. These agree with the sign-off's own ``clock_power_mw`` and
 ``sequential_power_mw`` to the last digit. The leaf-balance buffers cost
-2.82 mW and 197 um2, and the hold buffers 0.49 mW and 439 um2.
+2.82 mW and 197 um2, and the hold buffers 0.49 mW and 439 um2. The top's
+Vt ECO takes the own cells' leakage on the workload from 18.74 to
+14.34 uW: 1.98 uW in the dummy loads of the tree and 2.34 uW in the port
+and repair buffers. The tree's other buffers and its gates keep their
+leakage.
 
 Counts against R22
 ------------------
@@ -100,7 +110,7 @@ The top places 29,888 standard cells of its own, fill, decap and taps
 aside, which is R22's figure and the sign-off's ``placed_cells``. The
 macros are not in that count.
 
-The breakdown finds 4,299 hold buffers, where R22 recorded 3,982. The
+The breakdown finds 4,299 hold buffers, before and after the Vt ECO, where R22 recorded 3,982. The
 difference lies in what is counted. The flow's corner report
 (``flow/lib/corners.tcl``) matches ``hold*`` on the whole instance name,
 so it counts the 3,982 that sit at the top of the hierarchy, the same
@@ -156,8 +166,9 @@ expects the breakdown to fail. All six cases failed as expected on
 What R25 does not show
 ----------------------
 
-* The top after its Vt ECO (``dmap_top_vt``) had not been signed off when
-  this record was written, so its breakdown is missing.
+* ``make signoff`` with the new steps (``power_breakdown``,
+  ``power_breakdown_case``, ``power_breakdown_vt``) has not run: R25 is
+  release 1.0's flow, and the steps were run by hand on its results.
 * Every SRAM figure is an estimate: the Liberty view is typical only, and
   2.5 mW of each SRAM's 5.5 mW is the fixed figure of the limits.
 * Power is at TT on the bench's workload only, with glitches not counted.
