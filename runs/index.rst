@@ -82,3 +82,7 @@ class report's, with the tiles' views and the flow's SPEF. It finds 12,979
 of the 13,101 scan hops untimed in sta's ``shift`` mode, where the clock
 gates pass no rising edge, and times them with the gates open (worst
 +1.7 ps at FF).
+
+``r25_power_baseline`` splits the sign-off power and the cell area of
+release 1.0's rebuild (R25) by level and cell class, before and after the
+Vt ECOs (``scripts/power_breakdown.py``).

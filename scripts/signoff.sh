@@ -75,6 +75,8 @@ step shift_hold_tile   scripts/shift_hold.sh --level tile
 step shift_hold_top    scripts/shift_hold.sh --level top
 step shift_hold_case   tests/cases/shift_hold/run_case.sh foreign_hop tile
 step shift_hold_mode_case tests/cases/shift_hold/run_case.sh scan_en_low tile
+step power_breakdown   make power-breakdown power_configs="dmap_tile dmap_top"
+step power_breakdown_case tests/cases/power_breakdown/run_case.sh duplicated_row
 step vt_top            make vt-top
 step_wait tile_vt_signoff
 step_background top_vt_signoff signoff run signoff/dmap_top_vt.toml -j "$top_jobs" --out build/signoff/dmap_top_vt
@@ -83,6 +85,7 @@ step flat_timing_eco   scripts/flat_timing.sh --out build/flat_timing/top_vt \
   --top-netlist build/dmap_top_vt/6_final.v --top-spef build/dmap_top_vt/6_final.spef \
   --tile-netlist build/dmap_tile_vt/6_final.v --tile-spef build/dmap_tile_vt/6_final.spef
 step_wait top_vt_signoff
+step power_breakdown_vt make power-breakdown power_configs="dmap_tile_vt dmap_top_vt"
 
 # ============================================================================
 # Hand-off views
