@@ -15,7 +15,9 @@ plan, and the plan and the specification were corrected for every one. The
 last column names the testbench run (``+test=NAME`` of ``tb/dmap_tb.sv``) or
 the layout run that covers it. DR-13 to DR-17 come from a second reading of
 the plan, done the same way, and RV2-1 to RV2-3 from a reading of the outline
-that was derived again at RTL freeze.
+that was derived again at RTL freeze. RV3-1 to RV3-5 come from a reading of
+release 1.0, and RV4-1 to RV4-5 from a reading of the plan for release
+1.1.
 
 The findings are listed in the table below.
 
@@ -129,6 +131,56 @@ The findings are listed in the table below.
      - The same power on a die of three quarters the area can raise the static drop from R12's 1.60% to about 2.16%, over the top's 2.0% share.
      - The specification states the feed points, and the grid is checked on the first placed database of the new outline.
      - ``signoff run --only ir`` on the first routed database of the new outline (on R14's placed database it stops, since the power figure needs extracted wires)
+   * - RV3-1
+     - low
+     - The README named a release tag that the repository as landed does not carry, so release 1.0 could not be identified.
+     - The README's release table names each release by commit, date and signing run.
+     - README, section Releases
+   * - RV3-2
+     - high
+     - The tile views read setup into the tile 13 to 78 ps and hold out of it up to 12 ps better than flat timing (R12), so a top repaired against them could fail flat.
+     - The views carry slew tables, derated input constraints, capacitance ranges, and early clock-to-output tables in the FF view.
+     - ``scripts/view_against_flat.py``, run R24: setup at SS within +0.9 ps, hold at FF never optimistic, on R22's top; the top is not yet rebuilt on these views
+   * - RV3-3
+     - medium
+     - Two tile rebuilds at one thread count gave different databases, so the top's tree and repair read different views.
+     - The place stage destroys the stitch's dead nets in name order, and the SPEF and GDS carry no date.
+     - ``scripts/repeat_check.py``, run R23: four builds byte-identical
+   * - RV3-4
+     - medium
+     - The top Vt ECO's ``[frozen]`` exceptions named eight gates by hand, which a rebuild renames.
+     - Both Vt ECOs move only the cells that their configuration's exceptions name, read from the configuration.
+     - ECO on R22's rebuilt top: no synthesized gate moved and the sign-off's ``frozen`` check passes, 28 of 28 items (run R27); a full sign-off of a rebuild is open
+   * - RV3-5
+     - medium
+     - The worst func setup path is a scan path that func does not use, and the shift mode leaves most scan hops untimed in sta.
+     - Path classes and a shift hold report of every hop, with the gated registers' hops timed with the scan enable released; no func exception was added.
+     - ``scripts/path_classes.sh``, ``scripts/shift_hold.sh``, run R26
+   * - RV4-1
+     - medium
+     - The tile's view, rebuild and recovery fixes rewrite the views that the top's tree and hold repair read.
+     - The top's runs record the tile view hashes that they used.
+     - runs R24 and R27 (R27 used release 1.0's views)
+   * - RV4-2
+     - high
+     - A func exception on scan paths would remove the flow's only scan-hop hold repair.
+     - No func exception on scan paths; every hop's hold at FF in shift is reported.
+     - ``scripts/shift_hold.sh``, run R26
+   * - RV4-3
+     - medium
+     - An insertion target on the all-register mean pulls against port skew and the SRAM advance.
+     - No insertion target; the clock report gives the latest port group, the mean and every SRAM's advance.
+     - ``scripts/clock_report.tcl``, run R27
+   * - RV4-4
+     - high
+     - A tile-launched hop repaired to +1.7 ps on a view 5 ps optimistic reads -3.3 ps flat.
+     - As RV3-2.
+     - run R24, view minus flat on every tile pin
+   * - RV4-5
+     - medium
+     - Reordering the ring chain makes same-edge hops against 150 ps of hold uncertainty, and the check rejected a lockup beside a tile scan pin.
+     - The ring chain keeps its order; the check accepts a lockup fed by a tile's scan output or feeding its scan input.
+     - floorplan check case ``lockup_tile_data``; shift hold report (R26); scan shift simulation of the reordered chains is open
 
 2. Notes on the cover
 =====================
