@@ -49,7 +49,10 @@ R22   dmap_tile    5efa03a    Vt ECO       +61.9      0              +13.4      
 R22   dmap_top     5efa03a    Vt ECO       +12.9      0              +1.9       0      0      22,371       r22_clean_signoff
 R23   dmap_tile    09ed65c    sign-off     +94.8      0              +13.0      0      0      841.7        r23_tile_repeat
 R24   dmap_top     6017164    tile views   +34.1      0              +1.7                                 r24_tile_views
+R25   dmap_top     74abbcb    sign-off     +33.7      0              +1.7       0      0      22,371       r25_power_baseline
 R26   dmap_top     74abbcb    path report  +34.1      0              +1.7                                  r26_path_classes
+R27a  dmap_top     (working)  clock tree   +10.8      0              +5.7                     22,007       r27_top_clock_tree
+R27b  dmap_top     (working)  sign-off     +36.5      0              +4.6       0      0      22,032       r27_top_clock_tree
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that
@@ -82,6 +85,13 @@ class report's, with the tiles' views and the flow's SPEF. It finds 12,979
 of the 13,101 scan hops untimed in sta's ``shift`` mode, where the clock
 gates pass no rising edge, and times them with the gates open (worst
 +1.7 ps at FF).
+
+``r27_top_clock_tree`` takes the tiles and SRAMs off the tree builder's
+``clk`` net, taps them early, and stitches the core chains again by clock
+leaf. R27a is trial E3 at the clock tree stage on release 1.0's placed top,
+R27b the same trial routed and signed off (``SIGNOFF FAIL`` on three SS
+slew pins, and on ``levels`` and ``record`` for the scratch clone); its
+second repair round ran in a session of its own after a crash.
 
 ``r25_power_baseline`` splits the sign-off power and the cell area of
 release 1.0's rebuild (R25) by level and cell class, before and after the

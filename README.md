@@ -16,45 +16,59 @@ south pins in red. The routed tile is in `runs/r05_tile_routed.png`.
 
 ## Status
 
-Run R22 is `make signoff` in a fresh clone with an empty build folder
-(`runs/r22_clean_signoff.rst`). Its first invocation, on commit 5efa03a,
-built both levels and both Vt ECOs and gave **`SIGNOFF PASS`** on
-`dmap_tile` (27 checks; the clone had no lock to compare, which the
-`--release` run below did), `dmap_top` (30 checks, setup +33.7 ps at SS,
-hold +1.7 ps at FF in both modes), `dmap_tile_vt` (29) and `dmap_top_vt`
-(31, setup +12.9 ps, hold +1.9 ps), and passed every project check up to
-the hand-off views, which failed on a pattern-rule fault of the Makefile.
-After its fix (commit d83f370) a second `make signoff` in the same clone,
-pulled to that commit, rebuilt nothing but the views and ran every
-sign-off and check again: 27 steps passed and none failed, with
-`SIGNOFF PASS` on `dmap_tile` (28 checks, lock compared), `dmap_top` (30),
-`dmap_tile_vt` (29) and `dmap_top_vt` (31). `signoff run --release` passes on all four configurations on
-R22's databases (dmap_tile 28 checks, dmap_tile_vt 29, dmap_top 30,
-dmap_top_vt 31), from the clone and again from commit dfdedbb. The hand-off set (`make views`) is written
-from `dmap_top_vt`. Every figure that rests on the SRAM's typical-only
-model is an estimate. No sign-off item is pending.
+The signed-off release is 1.0 (commit 74abbcb, see Releases below). Run
+R22 made it with `make signoff` in a fresh clone with an empty build
+folder (`runs/r22_clean_signoff.rst`): **`SIGNOFF PASS`** on `dmap_tile`
+(28 checks), `dmap_top` (30 checks, setup +33.7 ps at SS, hold +1.7 ps at
+FF in both modes), `dmap_tile_vt` (29) and `dmap_top_vt` (31, setup
++12.9 ps, hold +1.9 ps), every project check passing, and `signoff run
+--release` passing on all four configurations. A rebuild of that commit
+on another machine (runs R25 and R26) passed all 27 steps of `make signoff` and gave the same top figures: 29,888
+placed cells, 134.25 mW, setup +33.7 ps and hold +1.7 ps. Every figure
+that rests on the SRAM's typical-only model is an estimate.
 
-This is release 1.0 (see Releases below). Its commit differs from d83f370
-only in this README, `doc/`, `runs/` and the removal of `signoff/pending`,
-whose two rows R22 closed; no build stage reads these.
+The branch `main` now carries the work of release 1.1, which is not yet
+built in one `make signoff` and is **not signed off**:
 
-R22 closes the two misses that R21 left:
-
-* Port-register skew (`scripts/clock_report.tcl`): `clk` +21.3 ps at SS
-  and +15.1 ps at FF, `ring_clk` +21.5 and +15.3 ps, against the
-  specification's 30 ps. The repair stage now removes the single-load
-  insertion-delay buffer ahead of a late port group that has no
-  leaf-balance buffer (R21: `ring_clk` +46.7 ps at SS).
-* The hand-off views check (`make views-check`): each Liberty view now has
-  a min-analysis companion (`dmap_top_ss_min.lib`, `dmap_top_ff_min.lib`,
-  for `read_liberty -min`), since the timing model gives each output arc
-  the late analysis's delays, 4.7 to 17.9 ps later than the early
-  analysis at FF on R21's views. On R22's set the check passes at SS and
-  FF: setup agrees within 1.12 ps, and hold reads 0 to 1.20 ps below the
-  netlist's, never optimistic.
+* The tile rebuilds byte for byte (R23), and its timing views read no
+  tile pin better than flat timing in hold at FF, nor more than 0.9 ps
+  better in setup at SS, on release 1.0's top (R24).
+* The power and area of each level are split by cell class from the
+  sign-off's own power (R25, `scripts/power_breakdown.py`). In release
+  1.0 the top's own cells take 19.12 mW of the block's 134.25 mW, 8.27 mW
+  of it in the clock tree.
+* The worst path of each class and the hold of every scan hop in `shift`
+  are reported (R26).
+* The top's clock tree no longer waits for the tile row, and the core
+  chains are stitched again by clock leaf after the tree (R27). At the
+  clock tree stage this cut the hold buffers from 3,450 to 1,876 and the
+  cells from 29,086 to 26,822 on release 1.0's placed top. One trial was
+  routed and signed off on release 1.0's tile views
+  (`runs/r27_top_clock_tree.rst`): 2,002 hold buffers against 3,982,
+  27,057 placed cells against 29,888, the top's own power 17.40 mW
+  against 19.12 mW (-9.0%), setup +36.5 ps and hold +4.6 ps. It is
+  `SIGNOFF FAIL` on three slew pins at SS (327.5 ps against 320 ps) in
+  the ring, and the sign-off's port skew figure rose to 45.1 ps. All
+  three targets of the release are missed by this one attempt.
+* Both Vt ECOs move only the cells that their configuration's `[frozen]`
+  exceptions name, and read that list from the configuration.
 
 What is open or weak, each with its figure:
 
+* Release 1.1 has not been built: no `make signoff` has run on the
+  commits since 74abbcb, so the new tile, its views, the new clock tree
+  and the new chain order have not been built together or signed off, and
+  the targets of the release (at most 1,991 hold buffers and 26,900 placed
+  cells at the top, the top's own power 15% below R25's 19.12 mW) are
+  judged only on the trial of R27.
+* In R27's trial the repair stage crashed at the start of its second
+  round, with a segmentation fault in `dbNet::getNonDefaultRule` while
+  the incremental global route rebuilt its net list, after the port-skew
+  trim had destroyed the nets of 22 removed buffers. Release 1.0's rebuild
+  did the same in its second round without a fault. The round was run
+  again in a session
+  of its own from the first round's database. The flow still runs every
+  round in one session, so a rebuild can crash there too.
 * Hold margins are thin: +1.7 ps at FF in both modes at the top (sign-off
   and flat timing), with the repair stage's 5 ps hold margin inside the
   band and 12 ps on port paths.
@@ -74,7 +88,6 @@ What is open or weak, each with its figure:
   18 ps high and the FF view setup at FF up to 10 ps high. The top has not
   been rebuilt or signed off on these views, and its tree will clock the
   tiles about 7 ps earlier at SS by their insertion.
-* `eco/vt_top.tcl` and `eco/vt_tile.tcl` still share about 50 lines.
 * Flat timing's `shift` sessions leave 12,979 of the top's 13,101 scan
   hops (781 of the tile's 786) untimed, because sta passes no rising edge
   through a clock gate whose SE pin is held at 1. The sign-off times them,
