@@ -61,6 +61,10 @@ What is open or weak, each with its figure:
   the targets of the release (at most 1,991 hold buffers and 26,900 placed
   cells at the top, the top's own power 15% below R25's 19.12 mW) are
   judged only on the trial of R27.
+* In R27's trial the tiles' flops are clocked 1 to 68 ps after the top
+  registers' mean at SS (release 1.0: 10 to 36 ps), two buffers of the
+  SRAM chain drive nothing, and no clock-tree picture, flat timing or Vt
+  ECO was made on it.
 * In R27's trial the repair stage crashed at the start of its second
   round, with a segmentation fault in `dbNet::getNonDefaultRule` while
   the incremental global route rebuilt its net list, after the port-skew
