@@ -190,10 +190,11 @@ build/$(1)/5_route.odb: build/$(1)/route.hash
 endif
 
 build/$(1)/eco.hash: build/$(1)/5_route.odb FORCE
-	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/5_route.odb flow/lib/eco.tcl $$(call backend_files,$(1)) $(2))
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/5_route.odb flow/lib/eco.tcl flow/lib/eco.sh $$(call backend_files,$(1)) $(2))
 
+# One openroad session a repair round (flow/lib/eco.sh)
 build/$(1)/5_3_eco.odb: build/$(1)/eco.hash
-	$$(call run,$(1),eco,$$(call openroad,$(1)) flow/lib/eco.tcl)
+	$$(call run,$(1),eco,flow/lib/eco.sh $$(call openroad,$(1)))
 
 build/$(1)/final.hash: build/$(1)/5_3_eco.odb FORCE
 	$$(call refresh,$$(call openroad_run,$(1)) $$(klayout_version),build/$(1)/5_3_eco.odb flow/lib/finish.tcl $$(call backend_files,$(1)) $(2) $(3))

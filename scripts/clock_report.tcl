@@ -25,18 +25,27 @@ sta::worst_slack_cmd max
 # Port registers
 # ============================================================================
 
+# Data port registers: those that a data port reaches directly, the
+# clock, reset and test ports aside. Registers of every port: the same with
+# the reset, test and scan ports (clock ports aside), which the sign-off's
+# port-register set may hold as well.
 set control {^(clk|ring_clk|scan_en|test_mode|rst_n|ring_rst_n|scan_in.*)$}
+set clock_ports {^(clk|ring_clk)$}
 set port_registers {}
+set all_port_registers {}
 foreach port [get_ports -filter "direction == input"] {
-  if {[regexp $control [get_full_name $port]]} continue
+  set name [get_full_name $port]
+  if {[regexp $clock_ports $name]} continue
   foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
-    dict set port_registers [get_full_name $cell] 1
+    dict set all_port_registers [get_full_name $cell] 1
+    if {![regexp $control $name]} { dict set port_registers [get_full_name $cell] 1 }
   }
 }
 foreach port [get_ports -filter "direction == output"] {
-  if {[string match scan_out* [get_full_name $port]]} continue
+  set name [get_full_name $port]
   foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
-    dict set port_registers [get_full_name $cell] 1
+    dict set all_port_registers [get_full_name $cell] 1
+    if {![string match scan_out* $name]} { dict set port_registers [get_full_name $cell] 1 }
   }
 }
 
@@ -72,6 +81,51 @@ foreach clock [dict keys $latencies] {
   puts [format "%-9s %-6s %9d %9.1f %9.1f %9.1f %10d %+10.1f %10.1f" $clock $corner [llength $values] $mean \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $port_values] $skew $late_group]
 }
+
+# Earliest and latest register of each set against the clock's mean over
+# all registers, with their names
+puts ""
+puts [format "%-9s %-6s %-5s %5s %9s %-60s %9s %s" clock corner set regs "early ps" "earliest register" "late ps" "latest register"]
+foreach clock [dict keys $latencies] {
+  foreach {set_name registers} [list data $port_registers all $all_port_registers] {
+    set early {1e9 ""}
+    set late {-1e9 ""}
+    set count 0
+    dict for {pin corners} [dict get $latencies $clock] {
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $registers $name]} continue
+      incr count
+      set offset [expr {[lindex [dict values $corners] 0] * 1e12 - $clock_mean($clock)}]
+      if {$offset < [lindex $early 0]} { set early [list $offset $name] }
+      if {$offset > [lindex $late 0]} { set late [list $offset $name] }
+    }
+    if {!$count} continue
+    puts [format "%-9s %-6s %-5s %5d %+9.1f %-60s %+9.1f %s" $clock $corner $set_name $count \
+      [lindex $early 0] [lindex $early 1] [lindex $late 0] [lindex $late 1]]
+  }
+}
+
+# ============================================================================
+# Clock cells without a load
+# ============================================================================
+
+# A cell that drives a clock net on which nothing loads
+set idle {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { incr loads }
+    }
+    if {!$loads} { lappend idle [$inst getName] }
+  }
+}
+puts ""
+puts "clock cells without a load: [llength $idle] [lsort $idle]"
 
 # ============================================================================
 # Macro clock pins

@@ -40,7 +40,10 @@ set split_route      1
 # a session of its own, it stopped twice on pins without an access point on
 # nets that kept their wires. The round therefore routes every net again
 # from its guides (the route stage's for nets whose cells did not change).
-set eco_rounds       1
+# A round that copies clock drivers is followed by another; otherwise
+# another round follows while setup, hold, shift hold, slew or the clock
+# nets' slew miss, up to eco_rounds rounds, each in a session of its own.
+set eco_rounds       3
 set eco_reroute_all  1
 set eco_setup_margin 5
 set eco_hold_margin  5
@@ -363,6 +366,45 @@ proc build_sram_spine {} {
   puts "SRAM spine: [llength $west] buffers west, [llength $east] east of the clock pin"
 }
 
+# The spine is built to the outermost SRAM pair on each side before the
+# SRAMs choose their taps, so an end buffer can be left without a load: in
+# trial E3 of run R27 no SRAM took sram_spine_0 or sram_spine_7, and their
+# buffers drove nothing. Once every SRAM is hung, spine buffers whose output
+# net has no load are removed, from the chain's ends inwards.
+proc trim_sram_spine {} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![string match sram_spine_buffer_* [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+        }
+        incr loads [llength [$net getBTerms]]
+      }
+      if {!$loads} { lappend idle $inst }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+      set net [[$inst findITerm Y] getNet]
+      lappend removed [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          $iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+  }
+  puts "SRAM spine: [llength $removed] buffers without a load removed: [lsort $removed]"
+  return [llength $removed]
+}
+
 # ============================================================================
 # Leaf balancing
 # ============================================================================
@@ -634,6 +676,10 @@ proc after_clock_tree {} {
   order_core_chains
   estimate_parasitics -placement
   attach_sram_clocks
+  if {[trim_sram_spine]} {
+    estimate_parasitics -placement
+    report_sram_clocks
+  }
 }
 
 # ============================================================================

@@ -9,10 +9,28 @@ source flow/$block/clock.tcl
 # A block without ECO rounds passes its routed database on unchanged
 if {![info exists eco_rounds] || $eco_rounds < 1} {
   file copy -force $build/5_route.odb $build/5_3_eco.odb
+  set channel [open $build/5_3_eco_$::env(ECO_ROUND).status w]
+  puts $channel done
+  close $channel
   exit
 }
 
-load_corners $build/5_route.odb 1
+# Each round runs in an openroad session of its own (flow/lib/eco.sh starts
+# them). Round N starts from round N-1's database and SPEF, round 1 from the
+# routed database. On trial E3 of run R27 the session that ran every round
+# stopped at the start of round 2 with a segmentation fault of the router
+# (dbNet::getNonDefaultRule in GlobalRouter::startIncremental) after the
+# port-skew trim had destroyed 22 buffers' nets; the same round in a session
+# of its own, from round 1's database, ran through. The router's state from
+# an earlier round is therefore never carried into the next one.
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  set eco_start $build/5_route.odb
+} else {
+  set eco_start $build/5_3_eco_[expr {$round - 1}].odb
+}
+puts "eco: session of round $round from [file tail $eco_start]"
+load_corners $eco_start 1
 if {[info exists cell_padding]} {
   set_placement_padding -global -left $cell_padding -right $cell_padding
 }
@@ -574,6 +592,42 @@ proc mend_hold {} {
 }
 
 # ============================================================================
+# Slews after the delay cells
+# ============================================================================
+
+# repair_timing -hold and mend_hold add their cells after the round's
+# repair_design, so no repair reads the slews that these cells and their
+# wires give. Trial E3 of run R27 ended its repair stage with three slew
+# misses at the scan inputs of ring node_data registers (327.5 ps at SS at
+# sign-off against 320 ps), where the shift-mode hold repair puts its cells;
+# the trial kept no record of the cells that drove them. The round therefore
+# repairs slew, capacitance and fanout once more after the delay cells, with
+# the same margin. repair_design adds buffers or sizes drivers up on the
+# nets over the limits only.
+proc repair_mended_slews {} {
+  set before [sta::max_slew_violation_count]
+  set cells [llength [[ord::get_db_block] getInsts]]
+  foreach port $::held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $::eco_slew_margin
+  foreach port $::held_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+  puts "eco: slew misses [format %d $before] before the second repair_design, [sta::max_slew_violation_count] after"
+  return [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+}
+
+# Pins over their slew limit, with the cell that drives each, in the round's
+# report
+proc report_slew_misses {} {
+  utl::teeFileBegin $::reports/5_3_eco_slew_$::round.rpt
+  puts "eco: [sta::max_slew_violation_count] slew misses after round $::round"
+  report_check_types -max_slew -violators -verbose -digits 1
+  utl::teeFileEnd
+}
+
+# ============================================================================
 # Shift mode
 # ============================================================================
 
@@ -619,8 +673,15 @@ proc timing_met {} {
   return [expr {$setup >= 0 && $hold >= 0 && $shift >= 0 && $slew == 0 && $clocks == 0}]
 }
 
-read_extraction 5_route $build/5_route.odb
-report_corners 5_3_eco_before
+if {$round == 1} {
+  read_extraction 5_route $build/5_route.odb
+  report_corners 5_3_eco_before
+} else {
+  # The SPEF that the previous round's session extracted from its database
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_eco_[expr {$round - 1}].spef
+  }
+}
 
 # ============================================================================
 # Repair rounds
@@ -756,117 +817,145 @@ proc eco_detailed_route {round rerouted} {
   }
 }
 
+# Delay cells of earlier rounds keep their names
 set mend_cells 0
-set last_round $eco_rounds
-for {set round 1} {$round <= $last_round} {incr round} {
-  if {[timing_met]} break
-  puts "eco: round $round"
-
-  remove_fillers
-
-  # The incremental global route of a new session routes the nets as they
-  # stand when it starts, and a net destroyed after that start stops its end
-  # (GRT-0234), so the buffers go before it
-  puts "eco: [trim_port_skew] balance buffers removed ahead of late port registers"
-
-  set before [cell_states]
-  global_route -start_incremental
-  if {$round == 1} {
-    set copies [split_clock_nets]
-    puts "eco: $copies clock driver copies"
-    if {$copies > 0} {
-      set last_round [expr {max($last_round, 2)}]
-    }
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^mend_hold_(\d+)} [$inst getName] -> index]} {
+    set mend_cells [expr {max($mend_cells, $index)}]
   }
-  foreach port $held_ports {
-    unset_case_analysis [get_ports $port]
-  }
-  repair_design -slew_margin $eco_slew_margin
-  foreach port $held_ports {
-    set_case_analysis 0 [get_ports $port]
-  }
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  puts "eco: [mend_hold] delay cells for the last hold misses"
-  if {[llength $eco_shift_ports]} {
-    # repair_timing would judge setup in the shift setting alone, so the
-    # shift misses get delay cells only, guarded in both settings
-    shift_ports_to 1
-    set mend_guard_cases {0 1}
-    puts "eco: [mend_hold] delay cells for the last hold misses in the shift mode"
-    set mend_guard_cases {}
-    shift_ports_to 0
-  }
-
-  # Only new and resized cells move in legalization
-  set changed {}
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
-
-  # The router keeps every wire it finds, so the nets of changed cells lose
-  # theirs and are routed again
-  set rerouted [dict create]
-  foreach name $skew_reconnected {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { dict set rerouted $name $net }
-  }
-  set skew_reconnected {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      dict set rerouted [$net getName] $net
-    }
-  }
-  dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
-
-  # A block may have the router start again from guides alone: every signal
-  # and clock net loses its wire, and the nets that kept their cells keep the
-  # route stage's guides. A second session's router finds pins without an
-  # access point on nets whose wires it kept (DRT-1231), which a route from
-  # guides alone does not meet.
-  if {[info exists eco_reroute_all] && $eco_reroute_all} {
-    set cleared 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "eco: every wire removed ($cleared nets), the router starts from the guides"
-  }
-
-  global_route -end_incremental
-  eco_detailed_route $round [dict keys $rerouted]
-
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  write_db $build/5_3_eco_$round.odb
-  read_extraction 5_3_eco $build/5_3_eco_$round.odb
 }
-timing_met
-report_corners 5_3_eco
 
-# ============================================================================
-# Checks and output
-# ============================================================================
+# The round's result for flow/lib/eco.sh: "next" for another round, "done"
+# once the stage's database is written
+proc round_status {status} {
+  set channel [open $::build/5_3_eco_$::round.status w]
+  puts $channel $status
+  close $channel
+}
 
-check_design
-write_stage $build/5_3_eco.odb
+proc finish_stage {} {
+  report_slew_misses
+  report_corners 5_3_eco
+  check_design
+  write_stage $::build/5_3_eco.odb
+  round_status done
+}
+
+if {[timing_met]} {
+  puts "eco: round $round not needed, timing met"
+  finish_stage
+  exit
+}
+puts "eco: round $round"
+
+remove_fillers
+
+# The incremental global route of a new session routes the nets as they
+# stand when it starts, and a net destroyed after that start stops its end
+# (GRT-0234), so the buffers go before it
+puts "eco: [trim_port_skew] balance buffers removed ahead of late port registers"
+
+set before [cell_states]
+global_route -start_incremental
+set copies 0
+if {$round == 1} {
+  set copies [split_clock_nets]
+  puts "eco: $copies clock driver copies"
+}
+foreach port $held_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $eco_slew_margin
+foreach port $held_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+puts "eco: [mend_hold] delay cells for the last hold misses"
+if {[llength $eco_shift_ports]} {
+  # repair_timing would judge setup in the shift setting alone, so the
+  # shift misses get delay cells only, guarded in both settings
+  shift_ports_to 1
+  set mend_guard_cases {0 1}
+  puts "eco: [mend_hold] delay cells for the last hold misses in the shift mode"
+  set mend_guard_cases {}
+  shift_ports_to 0
+}
+puts "eco: [repair_mended_slews] cells of the slew repair after the delay cells"
+
+# Only new and resized cells move in legalization
+set changed {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# The router keeps every wire it finds, so the nets of changed cells lose
+# theirs and are routed again
+set rerouted [dict create]
+foreach name $skew_reconnected {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set rerouted $name $net }
+}
+set skew_reconnected {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
+
+# A block may have the router start again from guides alone: every signal
+# and clock net loses its wire, and the nets that kept their cells keep the
+# route stage's guides. A second session's router finds pins without an
+# access point on nets whose wires it kept (DRT-1231), which a route from
+# guides alone does not meet.
+if {[info exists eco_reroute_all] && $eco_reroute_all} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: every wire removed ($cleared nets), the router starts from the guides"
+}
+
+global_route -end_incremental
+eco_detailed_route $round [dict keys $rerouted]
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $build/5_3_eco_$round.odb
+read_extraction 5_3_eco_$round $build/5_3_eco_$round.odb
+
+# A round that made driver copies is followed by another (see the clock
+# leaf nets above); otherwise another round follows while timing is not
+# met, up to eco_rounds rounds
+set met [timing_met]
+if {$copies > 0 || (!$met && $round < $eco_rounds)} {
+  report_slew_misses
+  round_status next
+} else {
+  if {!$met} {
+    puts "eco: timing not met after round $round of at most $eco_rounds"
+  }
+  finish_stage
+}
