@@ -401,6 +401,19 @@ power-breakdown:
 	python3 scripts/power_breakdown.py $(foreach name,$(power_configs),--config signoff/$(name).toml) --out build/power_breakdown
 
 # ============================================================================
+# Clock tree picture
+# ============================================================================
+
+# The top's tree from its final database, coloured by arrival at SS
+.PHONY: clock-picture
+
+clock_table := $(top)/reports/clock_tree_ss.csv
+
+clock-picture:
+	BLOCK=dmap_top BUILD=$(top) CORNER=ss OUT=$(clock_table) $(call openroad,dmap_top) scripts/clock_tree_arrivals.tcl
+	openroad -python -exit scripts/clock_tree_picture.py $(top)/6_final.odb $(clock_table) $(top)/reports/clock_tree_ss.png
+
+# ============================================================================
 # Sign-off of every level
 # ============================================================================
 

@@ -230,6 +230,16 @@ power. `power_configs` names the configurations (all four by default), and
 the tables go to `build/power_breakdown/NAME/` as CSV and reStructuredText.
 `make signoff` runs it after each pair of sign-off runs.
 
+    make clock-picture
+
+draws the top's clock tree from its final database and SPEF. At SS,
+`scripts/clock_tree_arrivals.tcl` lists every tree cell (a buffer, inverter
+or clock gate driving a net of type CLOCK) and every register or macro
+clock pin on the tree with its location, clock arrival and the driver of
+its net, and `scripts/clock_tree_picture.py` draws the leaf nets and the
+cells on the die, coloured from the earliest arrival (blue) to the latest
+(red). The CSV and PNG go to `build/dmap_top/reports/clock_tree_ss.*`.
+
 Other targets: `make place-tile`, `make final-tile`, `make signoff-tile`,
 `make views-tile`, `make vt-tile` (the tile's Vt recovery ECO into
 `build/dmap_tile_vt/`), `make signoff-tile-vt`, `make place-top`,
