@@ -54,6 +54,8 @@ clock_report() {
 
 step clock_tile        clock_report dmap_tile
 step clock_top         clock_report dmap_top
+step clock_picture     make clock-picture
+step clock_picture_case tests/cases/clock_picture/run_case.sh unparsed_row
 step flat_timing       scripts/flat_timing.sh
 step flat_timing_case  tests/cases/flat_timing/run_case.sh tight_clock tile
 step view_flat         python3 scripts/view_against_flat.py
