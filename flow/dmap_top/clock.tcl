@@ -9,6 +9,15 @@ source flow/lib/scan_order.tcl
 set clock_buffers    {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root       BUFx12_ASAP7_75t_L
 
+# The tree builder's dummy loads slow the leaves that it balances, and the
+# leaf balancing below then pads every other group up to the later target.
+# Its leaf buffers and the balance buffers drive 1 to 15 clock pins, which
+# a BUFx4 serves. On the placed top of run R28 the two changes took the clk
+# balance target from 429.4 to 416.7 ps at SS, the balance buffers from 873
+# to 262 and the tree's power at TT from 5.98 to 4.44 mW (placement
+# parasitics, default activity).
+set cts_options      {-dont_use_dummy_load -sink_clustering_buffer BUFx4_ASAP7_75t_L}
+
 # Scan hop skew at FF in ps above which the core chain order puts a lockup
 # flop into the hop (flow/lib/scan_order.tcl). In run R27's trials each scan
 # hop that still needed hold repair took one buffer, for 13.9 ps on average.
@@ -17,9 +26,12 @@ set scan_lockup_skew 20
 # Port buffers
 set scan_out_buffer  BUFx2_ASAP7_75t_R
 
-# Repair margins in ps
+# Repair margins in ps. Hold is repaired at the clock tree stage to the
+# repair stage's own 5 ps, which that stage then holds on extracted
+# parasitics. With the tree above, 10 ps put 1,922 hold buffers into the
+# placed top of run R28 and 5 ps put 1,764.
 set setup_margin     10
-set hold_margin      10
+set hold_margin      5
 
 # Hold repair may use the platform's delay cells, which the fractional-drive
 # rule of the cell list otherwise bars: one gives the delay of several
@@ -424,7 +436,7 @@ proc trim_sram_spine {} {
 # as a group that arrives at the pin plus the tile's mean insertion.
 set balance_clocks          {clk ring_clk}
 set balance_corner          slow
-set balance_buffer          BUFx8_ASAP7_75t_L
+set balance_buffer          BUFx4_ASAP7_75t_L
 set balance_tolerance       10
 set balance_inner_tolerance 30
 set balance_rounds          10

@@ -33,11 +33,15 @@ if {[llength [info procs before_clock_tree]]} {
   before_clock_tree
 }
 
+if {![info exists cts_options]} {
+  set cts_options {}
+}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$cts_options
 
 # Reading the SDC again moves the port delays onto the tree's mean arrival
 set ::clock_tree_built 1
