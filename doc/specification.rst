@@ -338,17 +338,20 @@ and every element inverts.
 ---------------
 
 The tree builder puts the clock gates on one tree and the free registers
-on another, and balances the gated branches only coarsely. The tiles' and
+on another, and balances the gated branches only coarsely. It inserts no
+dummy loads, and its leaf buffers are BUFx4, since a leaf drives at most
+15 clock pins. The tiles' and
 the SRAMs' clock pins are taken off ``clk`` before the tree is built, since
 on the gates' tree the tiles' insertion set the latency of every branch. A
 buffer at the ``clk`` pin then drives the tree's root and a chain of buffers
-along the SRAM row, one at each SRAM pair. Each tile is driven by its own
+along the SRAM row, one at each SRAM pair, and the chain's end buffers that
+no SRAM takes are removed once the SRAMs are hung. Each tile is driven by its own
 buffer from a tap of the tree that arrives its mean insertion plus 40 ps
 ahead of the latest port group at SS. After the tree is built, the loads of each leaf net are grouped by their
 active edge. The target is the latest group at SS that holds a port
 register or a tile clock pin. Each such group of ``clk`` and ``ring_clk``
 that arrives more than 10 ps before the target, and each other group that
-arrives more than 30 ps before it, is given a buffer ahead of its loads, one
+arrives more than 30 ps before it, is given a BUFx4 ahead of its loads, one
 stage per round. Port registers then stay within the 30 ps port-skew limit
 across the band, and groups that hold no port register are not padded
 further than the mean needs. The edges are kept apart because a falling

@@ -65,14 +65,21 @@ What is open or weak, each with its figure:
   registers' mean at SS (release 1.0: 10 to 36 ps), two buffers of the
   SRAM chain drive nothing, and no clock-tree picture, flat timing or Vt
   ECO was made on it.
-* In R27's trial the repair stage crashed at the start of its second
-  round, with a segmentation fault in `dbNet::getNonDefaultRule` while
-  the incremental global route rebuilt its net list, after the port-skew
-  trim had destroyed the nets of 22 removed buffers. Release 1.0's rebuild
-  did the same in its second round without a fault. The round was run
-  again in a session
-  of its own from the first round's database. The flow still runs every
-  round in one session, so a rebuild can crash there too.
+* The router of this machine's OpenROAD can crash when one session runs
+  several repair rounds. In R27's trial the session stopped at the start
+  of its second round, after the port-skew trim had destroyed the nets of
+  22 removed buffers:
+
+      eco: 22 balance buffers removed ahead of late port registers
+      Signal 11 received
+       2# odb::dbNet::getNonDefaultRule() in /usr/local/bin/openroad.bin
+       3# grt::GlobalRouter::computeTrackConsumption(...)
+       7# grt::GlobalRouter::startIncremental() in /usr/local/bin/openroad.bin
+
+  This is a fault of the router, which the flow works round by
+  restarting: `flow/lib/eco.sh` runs each repair round in an openroad
+  session of its own, from the previous round's database and SPEF. The
+  design and the rounds' edits are unchanged by it.
 * Hold margins are thin: +1.7 ps at FF in both modes at the top (sign-off
   and flat timing), with the repair stage's 5 ps hold margin inside the
   band and 12 ps on port paths.
