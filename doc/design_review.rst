@@ -16,8 +16,9 @@ last column names the testbench run (``+test=NAME`` of ``tb/dmap_tb.sv``) or
 the layout run that covers it. DR-13 to DR-17 come from a second reading of
 the plan, done the same way, and RV2-1 to RV2-3 from a reading of the outline
 that was derived again at RTL freeze. RV3-1 to RV3-5 come from a reading of
-release 1.0, and RV4-1 to RV4-5 from a reading of the plan for release
-1.1.
+release 1.0, RV4-1 to RV4-5 from a reading of the plan for release
+1.1, and RV5-1 to RV5-5 from a reading of the release 1.1 work as it
+landed.
 
 The findings are listed in the table below.
 
@@ -181,6 +182,31 @@ The findings are listed in the table below.
      - Reordering the ring chain makes same-edge hops against 150 ps of hold uncertainty, and the check rejected a lockup beside a tile scan pin.
      - The ring chain keeps its order; the check accepts a lockup fed by a tile's scan output or feeding its scan input.
      - floorplan check case ``lockup_tile_data``; shift hold report (R26); scan shift simulation of the reordered chains is open
+   * - RV5-1
+     - high
+     - The sign-off's port skew read 45.1 ps on R27's trial while the clock report, which gave only the late side of the data port registers, read +27.2 ps.
+     - The clock report gives the earliest and the latest register of each clock at SS and FF, for the data ports and for every port, with their names.
+     - ``scripts/clock_report.tcl``, run R29; the routed top of build B reads +34.3 ps before its repair stage, and the sign-off's figure is compared in R29
+   * - RV5-2
+     - high
+     - The tiles' flops were clocked 1 to 68 ps after the top registers' mean at SS in R27's trial, against 10 to 36 ps in release 1.0.
+     - Traced on the release builds: each tile hangs on a tap 32 to 98 um away and is padded by up to five balance buffers to within 10 ps below the target on placement parasitics, and routing moves the pins apart (build A 10.3 ps, build B 29.2 ps at SS before the repair stage).
+     - run R29; the spread stays open where it exceeds 26 ps
+   * - RV5-3
+     - high
+     - The repair stage crashed in the router at the start of its second round in one session.
+     - Each round runs in an openroad session of its own (``flow/lib/eco.sh``); the README lists the fault with its lines.
+     - run R29, one session a round in the build log
+   * - RV5-4
+     - medium
+     - Two buffers of the SRAM chain drove nothing.
+     - The chain's end buffers without a load are removed once the SRAMs are hung, and the clock report counts clock cells without a load.
+     - run R29: two removed at the clock tree stage of both builds, 0 left
+   * - RV5-5
+     - medium
+     - Three ring scan inputs reached 327.5 ps at SS after the repair stage, against 320 ps.
+     - The repair stage repairs slew once more after its delay cells, reports every slew miss, and runs another round while any is left, up to three rounds.
+     - run R29, electrical check of the sign-off
 
 2. Notes on the cover
 =====================

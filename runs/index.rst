@@ -53,6 +53,9 @@ R25   dmap_top     74abbcb    sign-off     +33.7      0              +1.7       
 R26   dmap_top     74abbcb    path report  +34.1      0              +1.7                                  r26_path_classes
 R27a  dmap_top     (working)  clock tree   +10.8      0              +5.7                     22,007       r27_top_clock_tree
 R27b  dmap_top     (working)  sign-off     +36.5      0              +4.6       0      0      22,032       r27_top_clock_tree
+R28   dmap_top     (working)  clock tree   -7.8       -7.8           +0.6                     21,859       r28_top_tree_recovery
+R29a  dmap_top     2a85889    clock tree   -11.9      -11.9          +2.4                     22,088       r29_release_builds
+R29a  dmap_top     2a85889    detailed rte +30.0                     -22.0      0      0                   r29_release_builds
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that
@@ -92,6 +95,11 @@ leaf. R27a is trial E3 at the clock tree stage on release 1.0's placed top,
 R27b the same trial routed and signed off (``SIGNOFF FAIL`` on three SS
 slew pins, and on ``levels`` and ``record`` for the scratch clone); its
 second repair round ran in a session of its own after a crash.
+
+R28 is trial E12 of the clock tree stage on build A's placed top, the
+settings that build B took. R29a is build A, whose figures after detailed
+routing are the repair stage's reading on extracted parasitics; it was
+stopped in the repair stage.
 
 ``r25_power_baseline`` splits the sign-off power and the cell area of
 release 1.0's rebuild (R25) by level and cell class, before and after the

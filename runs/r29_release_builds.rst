@@ -1,0 +1,70 @@
+.. ============================================================================
+.. r29_release_builds.rst : release 1.1 candidate builds
+.. ============================================================================
+
+R29 Release 1.1 candidate builds
+================================
+
+Run R29 holds the two ``make signoff`` builds of release 1.1, each in a
+fresh clone with an empty build folder, the tile at 4 threads and the top
+at 8. Build A (commit 2a85889) was the first to put the tile of R23, the
+views of R24, the tree and chain order of R27, the Vt rule of RV3-4 and
+the repair stage with one session a round together. Build B (commit
+38daed7) adds the clock tree settings of run R28.
+
+Build A
+-------
+
+Build A started at 22:06 and ran beside the clock tree trials of R28 and,
+from 23:24, beside build B. Its tile passed ``signoff run`` (28 checks,
+lock compared) and its top reached the repair stage:
+
+============ ========= ==================================================
+Stage        Time (s)  Result
+============ ========= ==================================================
+place        800
+cts          472       873 balance buffers, 1,940 hold buffers, 27,295 cells
+route        182
+droute       3,888     0 violations
+eco round 1  stopped   see below
+============ ========= ==================================================
+
+The repair stage's first session read setup +30.0 ps, hold -22.0 ps, 13
+slew misses and 32 clock nets over 55 ps on the routed top. It removed 17
+balance buffers ahead of late port registers, made 36 clock driver
+copies, inserted 139 hold buffers and 48 delay cells, and found no slew
+miss after the delay cells (the second ``repair_design`` read 2 nets over
+its margin and none over the limit). Build A was stopped at 00:40, in
+round 1's detailed route, to give its cores to build B, which would
+otherwise have ended after the session. No figure of build A's routed or
+signed-off top exists.
+
+The routed top of build A before the repair stage (``5_route.odb`` and
+its SPEF, ``scripts/clock_report.tcl`` at each corner) gives the tiles'
+clock pins 222.2 to 232.5 ps at SS and 134.4 to 144.6 ps at FF, 10.3 and
+10.2 ps apart, and the ``clk`` data port registers from -0.6 to +31.5 ps of
+the mean at SS (-20.5 to +32.5 ps with the registers of every port).
+
+Build B
+-------
+
+Build B started at 23:24. Its tile was byte for byte build A's (SHA-256
+of ``6_final.odb``, ``6_final.spef``, ``6_final.gds``, ``6_final.v`` and
+the views equal), so the tile of R23 rebuilds exactly in a second clone.
+The top's clock tree stage gave trial E12 of R28 again (262 balance
+buffers, the two idle SRAM chain buffers removed). The detailed route took
+4,169 s to 0 violations.
+
+The routed top before the repair stage gives the tiles' clock pins 209.2
+to 238.4 ps at SS and 129.4 to 142.7 ps at FF. They are 29.2 ps apart at
+SS, wider than build A's 10.3 ps and release 1.0's 26 ps. ``u_tile_3``
+(latest) hangs on the root net ``clknet_0_clk`` 51 um away behind five
+BUFx4 balance buffers, and ``u_tile_7`` (earliest) on the SRAM chain 97 um
+away behind one. The ``clk`` data port registers lie -4.4 to +34.3 ps
+from the mean at SS (``u_feeder/word_valid`` latest) and -3.3 to +21.6 ps
+at FF, and the ``ring_clk`` ones -15.7 to +15.5 ps at SS.
+
+The repair stage's first session read setup +33.4 ps, hold -14.2 ps, 21
+slew misses and 37 clock nets over 55 ps. It removed 23 balance buffers
+ahead of late port registers, made 35 clock driver copies and 47 delay
+cells, found no slew miss after them, and changed 481 cells.

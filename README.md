@@ -52,19 +52,29 @@ built in one `make signoff` and is **not signed off**:
   three targets of the release are missed by this one attempt.
 * Both Vt ECOs move only the cells that their configuration's `[frozen]`
   exceptions name, and read that list from the configuration.
+* The top's tree builder inserts no dummy loads and uses BUFx4 leaf and
+  balance buffers, and hold is repaired to 5 ps at the clock tree stage
+  (R28). On the placed top of the first release build this took the
+  stage's balance buffers from 873 to 262, its hold buffers from 1,940 to
+  1,619, its cells from 27,295 to 25,744 and the tree's power at TT from
+  5.98 to 4.44 mW (placement parasitics, default activity).
+* The repair stage runs each round in an openroad session of its own, and
+  the SRAM chain keeps no buffer without a load.
 
 What is open or weak, each with its figure:
 
-* Release 1.1 has not been built: no `make signoff` has run on the
-  commits since 74abbcb, so the new tile, its views, the new clock tree
-  and the new chain order have not been built together or signed off, and
-  the targets of the release (at most 1,991 hold buffers and 26,900 placed
-  cells at the top, the top's own power 15% below R25's 19.12 mW) are
-  judged only on the trial of R27.
-* In R27's trial the tiles' flops are clocked 1 to 68 ps after the top
-  registers' mean at SS (release 1.0: 10 to 36 ps), two buffers of the
-  SRAM chain drive nothing, and no clock-tree picture, flat timing or Vt
-  ECO was made on it.
+* Release 1.1 is not signed off. Two `make signoff` builds of it ran in
+  fresh clones (`runs/r29_release_builds.rst`). Build A (commit 2a85889)
+  was stopped in its repair stage to give its cores to build B (commit
+  38daed7, with the settings of R28), whose result stands in R29. The
+  targets of the release (at most 1,991 hold buffers and 26,900 placed
+  cells at the top, the top's own power at most 16.25 mW) are judged on
+  build B.
+* The tiles' clock pins are spread by the leaf balancing, which pads each
+  tile to within 10 ps below the target on placement parasitics through
+  up to five balance buffers, from taps 32 to 98 um away. Routed, before
+  the repair stage, they lie 10.3 ps apart at SS in build A and 29.2 ps in
+  build B, against release 1.0's 26 ps.
 * The router of this machine's OpenROAD can crash when one session runs
   several repair rounds. In R27's trial the session stopped at the start
   of its second round, after the port-skew trim had destroyed the nets of
