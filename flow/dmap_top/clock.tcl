@@ -53,8 +53,8 @@ set split_route      1
 # nets that kept their wires. The round therefore routes every net again
 # from its guides (the route stage's for nets whose cells did not change).
 # A round that copies clock drivers is followed by another; otherwise
-# another round follows while setup, hold, shift hold, slew or the clock
-# nets' slew miss, up to eco_rounds rounds, each in a session of its own.
+# another round follows while setup, hold, shift hold or slew miss, up to
+# eco_rounds rounds, each in a session of its own.
 set eco_rounds       3
 set eco_reroute_all  1
 set eco_setup_margin 5

@@ -618,8 +618,7 @@ proc repair_mended_slews {} {
   return [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
 }
 
-# Pins over their slew limit, with the cell that drives each, in the round's
-# report
+# Pins over their slew limit in the round's report
 proc report_slew_misses {} {
   utl::teeFileBegin $::reports/5_3_eco_slew_$::round.rpt
   puts "eco: [sta::max_slew_violation_count] slew misses after round $::round"
@@ -662,7 +661,11 @@ proc shift_hold {} {
   return $hold
 }
 
-proc timing_met {} {
+# Clock nets over the bound count only where the round can still split
+# them: driver copies are made in round 1 alone. In build B of run R29 the
+# 28 nets left after round 1 sent the stage into a third round that could
+# not change them, with setup, hold and slew met after round 2.
+proc timing_met {{with_clocks 1}} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set shift [shift_hold]
@@ -670,7 +673,7 @@ proc timing_met {} {
   set clocks [dict size [slow_clock_nets]]
   puts [format "eco: setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d slew violations, %d clock nets over %.0f ps" \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {$shift * 1e12}] $slew $clocks $::eco_clock_slew]
-  return [expr {$setup >= 0 && $hold >= 0 && $shift >= 0 && $slew == 0 && $clocks == 0}]
+  return [expr {$setup >= 0 && $hold >= 0 && $shift >= 0 && $slew == 0 && (!$with_clocks || $clocks == 0)}]
 }
 
 if {$round == 1} {
@@ -841,7 +844,7 @@ proc finish_stage {} {
   round_status done
 }
 
-if {[timing_met]} {
+if {[timing_met [expr {$round == 1}]]} {
   puts "eco: round $round not needed, timing met"
   finish_stage
   exit
@@ -949,7 +952,7 @@ read_extraction 5_3_eco_$round $build/5_3_eco_$round.odb
 # A round that made driver copies is followed by another (see the clock
 # leaf nets above); otherwise another round follows while timing is not
 # met, up to eco_rounds rounds
-set met [timing_met]
+set met [timing_met 0]
 if {$copies > 0 || (!$met && $round < $eco_rounds)} {
   report_slew_misses
   round_status next
