@@ -68,3 +68,44 @@ The repair stage's first session read setup +33.4 ps, hold -14.2 ps, 21
 slew misses and 37 clock nets over 55 ps. It removed 23 balance buffers
 ahead of late port registers, made 35 clock driver copies and 47 delay
 cells, found no slew miss after them, and changed 481 cells.
+
+Each round ran in a session of its own, started by ``flow/lib/eco.sh``,
+and no session crashed:
+
+.. code-block:: text
+
+   eco.sh: round 1 in a session of its own, 01:17:09
+   eco: setup 0.9 ps, hold -34.8 ps, shift hold -34.8 ps, 0 slew violations, 28 clock nets over 55 ps
+   eco.sh: round 2 in a session of its own, 02:29:39
+   eco: setup -27.9 ps, hold -34.8 ps, shift hold -34.8 ps, 0 slew violations, 28 clock nets over 55 ps
+   eco: setup 27.4 ps, hold 4.4 ps, shift hold 4.4 ps, 0 slew violations, 28 clock nets over 55 ps
+   eco.sh: round 3 in a session of its own, 03:35:04
+   eco: setup 63.3 ps, hold -6.6 ps, shift hold -6.6 ps, 0 slew violations, 28 clock nets over 55 ps
+
+Round 1's clock driver copies moved port groups late: round 2 read them
+up to +52.8 ps after the ``clk`` mean at SS and removed 24 more balance
+buffers, and four groups behind the ``u_label_port`` column gates
+(+36.6 to +42.5 ps) have no balance buffer left to remove. Round 2 ended
+with setup, hold, shift hold and slew met in the flow's reading, but the
+28 clock nets over the split bound of 55 ps at SS remained, and since only
+round 1 copies drivers they could not go away. Commit 38daed7 counted
+them in the decision on another round, so build B went into a third
+round that can change none of them (fixed in commit 282d1c2, which stops
+after round 2 when the rest is met). The third session's first reading
+of round 2's database differs from the end of round 2 (setup +63.3
+against +27.4 ps, hold -6.6 against +4.4 ps). One cause that fits is
+the port budgets' reference register, which a session picks when it reads
+the constraints, before the SPEF, while the ending session kept the one
+chosen at its start. It was not checked.
+
+Build B was still in its third round when this record was committed, with
+its sign-off runs after that. No figure of build B's final top, and no
+``signoff run --release``, is in this record.
+
+Not done
+--------
+
+Release 1.1 has not landed. The recovery targets are not measured on a
+routed and signed-off top of either build. The hold buffers of the
+routed top were not sorted by cause, and no picture of its clock tree was
+made.

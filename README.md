@@ -66,10 +66,22 @@ What is open or weak, each with its figure:
 * Release 1.1 is not signed off. Two `make signoff` builds of it ran in
   fresh clones (`runs/r29_release_builds.rst`). Build A (commit 2a85889)
   was stopped in its repair stage to give its cores to build B (commit
-  38daed7, with the settings of R28), whose result stands in R29. The
-  targets of the release (at most 1,991 hold buffers and 26,900 placed
-  cells at the top, the top's own power at most 16.25 mW) are judged on
-  build B.
+  38daed7, with the settings of R28). Build B's repair stage ran each
+  round in a session of its own without a crash, met setup, hold and slew
+  in the flow's reading after round 2, and then went into a third round
+  because clock nets over the split bound, which only round 1 can change,
+  still counted (fixed in commit 282d1c2). Build B had not finished its
+  sign-off when this was written, so no `signoff run --release` of
+  release 1.1 exists. The targets of the release (at most 1,991 hold
+  buffers and 26,900 placed cells at the top, the top's own power at most
+  16.25 mW) are measured only at the clock tree stage (R28), and three
+  attempts have not yet been judged on a routed top.
+* Port registers of `clk` arrive up to +34.3 ps after the mean at SS on
+  build B's routed top before its repair stage, and up to +52.8 ps after
+  round 1's clock driver copies. Four groups behind the `u_label_port`
+  column gates (+36.6 to +42.5 ps) have no balance buffer that the repair
+  stage can remove, so the specification's 30 ps is expected to be missed
+  there; the sign-off's own port skew figure of build B is not yet read.
 * The tiles' clock pins are spread by the leaf balancing, which pads each
   tile to within 10 ps below the target on placement parasitics through
   up to five balance buffers, from taps 32 to 98 um away. Routed, before
