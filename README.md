@@ -27,8 +27,8 @@ on another machine (runs R25 and R26) passed all 27 steps of `make signoff` and 
 placed cells, 134.25 mW, setup +33.7 ps and hold +1.7 ps. Every figure
 that rests on the SRAM's typical-only model is an estimate.
 
-The branch `main` now carries the work of release 1.1, which is not yet
-built in one `make signoff` and is **not signed off**:
+The branch `main` now carries the work of release 1.1, which has not yet
+completed a `make signoff` and is **not signed off**:
 
 * The tile rebuilds byte for byte (R23), and its timing views read no
   tile pin better than flat timing in hold at FF, nor more than 0.9 ps
