@@ -98,14 +98,54 @@ the port budgets' reference register, which a session picks when it reads
 the constraints, before the SPEF, while the ending session kept the one
 chosen at its start. It was not checked.
 
-Build B was still in its third round when this record was committed, with
-its sign-off runs after that. No figure of build B's final top, and no
-``signoff run --release``, is in this record.
+The third round ended at setup +34.0 ps and hold +4.6 ps in both
+settings with no slew miss (13,032 s for the stage), and the finish stage
+took 143 s. Build B's final top, from its repair stage report, the
+database and ``scripts/clock_report.tcl`` at each corner:
+
+=================================== ============= ================ ========
+Figure                              Limit         Build B          Result
+=================================== ============= ================ ========
+Hold buffers (``hold*`` at top)     at most 1,991 2,096            miss
+Placed cells (fill, decap, taps     at most 26,900 26,569          met
+aside, counted in the database)
+``clk`` port registers at SS        30 ps         -34.6 / +44.0    miss
+``clk`` port registers at FF        30 ps         -18.2 / +24.1    met
+``ring_clk`` port registers SS, FF  30 ps         -11.5 / +20.0,   met
+                                                  -6.8 / +15.3
+Tile clock pins at SS               26 ps apart   209.2 to 256.3   miss
+Clock cells without a load          0             0                met
+Flow setup / hold (ps)              0 / 0         +34.0 / +4.6     met
+=================================== ============= ================ ========
+
+The sign-off of build B's top (``signoff run signoff/dmap_top.toml``,
+started by ``make signoff``) had passed, among others, ``electrical``
+(13 of 13, no slew miss at SS), ``clocks`` (10 of 10), ``slack`` (30 of
+30) and ``power`` when this record was committed, and it reported
+``gatesim`` as an error:
+
+.. code-block:: text
+
+   ERROR gatesim      12 of 13 items passed, 531 s
+           error final/build: yosys exited with 1: .../layout/final.v:120341:
+           ERROR: Failed to detect width for identifier \scan_core_lockup_1!
+
+The scan chain order of R27 names each lockup flop's output net after the
+flop (``scan_core_lockup_N``), and a Verilog module holds instances and
+nets in one name space. Icarus Verilog stops on the same names in the
+scan shift check (``'scan_core_lockup_1' has already been declared in
+this scope``), Yosys in the label latency check, and OpenSTA drops their
+pins from the SPEF in flat timing, so ``scan_shift_top``, ``flat_timing``,
+``label_latency`` and ``view_flat`` failed in build B for this one cause.
+Commit following 282d1c2 names the nets ``scan_core_lockup_net_N``; it has
+not been built. Build B is therefore no release candidate, and its
+sign-off, Vt ECOs and remaining checks had not finished when this record
+was committed.
 
 Not done
 --------
 
-Release 1.1 has not landed. The recovery targets are not measured on a
-routed and signed-off top of either build. The hold buffers of the
-routed top were not sorted by cause, and no picture of its clock tree was
-made.
+Release 1.1 has not landed. The power target was not read on build B
+(its sign-off had not written its figures), and no top of either build is
+signed off. The hold buffers of the routed top were not sorted by cause,
+and the clock tree picture of build B was not committed.

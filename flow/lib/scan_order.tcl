@@ -78,7 +78,10 @@ proc lockup_hop {launch capture net} {
   set lockup [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_lockup_cell] scan_core_lockup_$::scan_core_lockups]
   [$lockup findITerm CLK] connect [element_clock_net $launch]
   [$lockup findITerm D] connect $net
-  set output [odb::dbNet_create $block scan_core_lockup_$::scan_core_lockups]
+  # A Verilog module has one name space for instances and nets, so the
+  # lockup's output net must not take the lockup's own name: the sign-off's
+  # gate simulation of build B in run R29 stopped on scan_core_lockup_1.
+  set output [odb::dbNet_create $block scan_core_lockup_net_$::scan_core_lockups]
   [$lockup findITerm QN] connect $output
   $lockup setLocation [[$launch getBBox] xMin] [[$launch getBBox] yMin]
   $lockup setPlacementStatus PLACED
