@@ -137,7 +137,7 @@ scan shift check (``'scan_core_lockup_1' has already been declared in
 this scope``), Yosys in the label latency check, and OpenSTA drops their
 pins from the SPEF in flat timing, so ``scan_shift_top``, ``flat_timing``,
 ``label_latency`` and ``view_flat`` failed in build B for this one cause.
-Commit following 282d1c2 names the nets ``scan_core_lockup_net_N``; it has
+Commit 6432e1b names the nets ``scan_core_lockup_net_N``; it has
 not been built. Build B is therefore no release candidate, and its
 sign-off, Vt ECOs and remaining checks had not finished when this record
 was committed.

@@ -70,23 +70,26 @@ What is open or weak, each with its figure:
   round in a session of its own without a crash, met setup, hold and slew
   in the flow's reading after round 2, and then went into a third round
   because clock nets over the split bound, which only round 1 can change,
-  still counted (fixed in commit 282d1c2). Build B had not finished its
-  sign-off when this was written, so no `signoff run --release` of
-  release 1.1 exists. The targets of the release (at most 1,991 hold
-  buffers and 26,900 placed cells at the top, the top's own power at most
-  16.25 mW) are measured only at the clock tree stage (R28), and three
-  attempts have not yet been judged on a routed top.
+  still counted (fixed in commit 282d1c2). Its routed top has 2,096 hold
+  buffers (target at most 1,991, missed) and 26,569 placed cells (at most
+  26,900, met); its power on the workload was not read. Its sign-off
+  passed slew, clocks and slack but failed gate simulation, and the scan
+  shift, label latency and flat timing checks failed, all because each
+  lockup flop of the core chains had an output net of its own name, which
+  Verilog does not allow (fixed in commit 6432e1b, not built). No
+  `signoff run --release` of release 1.1 exists.
 * Port registers of `clk` arrive up to +34.3 ps after the mean at SS on
   build B's routed top before its repair stage, and up to +52.8 ps after
   round 1's clock driver copies. Four groups behind the `u_label_port`
   column gates (+36.6 to +42.5 ps) have no balance buffer that the repair
-  stage can remove, so the specification's 30 ps is expected to be missed
-  there; the sign-off's own port skew figure of build B is not yet read.
+  stage can remove. On build B's final top they lie from -34.6 to
+  +44.0 ps of the mean at SS, against the specification's 30 ps.
 * The tiles' clock pins are spread by the leaf balancing, which pads each
   tile to within 10 ps below the target on placement parasitics through
   up to five balance buffers, from taps 32 to 98 um away. Routed, before
   the repair stage, they lie 10.3 ps apart at SS in build A and 29.2 ps in
-  build B, against release 1.0's 26 ps.
+  build B, and 47.1 ps apart on build B's final top, against release
+  1.0's 26 ps.
 * The router of this machine's OpenROAD can crash when one session runs
   several repair rounds. In R27's trial the session stopped at the start
   of its second round, after the port-skew trim had destroyed the nets of
