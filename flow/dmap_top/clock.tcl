@@ -418,6 +418,132 @@ proc trim_sram_spine {} {
 }
 
 # ============================================================================
+# Long clock leaves
+# ============================================================================
+
+# The router keeps a clock net that drives only buffers on M4 and above,
+# but routes a leaf net, which reaches register pins, on the signal layers.
+# The ring's registers stand in one row across the die, and the tree
+# builder gave the four leaf buffers of its register tree sinks up to 78 um
+# away. Build B of run R29 routed the longest of those leaves mostly on M2,
+# and its twelve clock pins read up to 92.6 ps of slew at TT in the
+# sign-off, against the specification's 60 ps. The repair stage's clock
+# split could not help: it copies a leaf's driver for far groups but leaves
+# the last group on a driver that has no load near it, and that leaf had
+# none. Here, before the leaf balancing, sinks farther than leaf_reach from
+# their leaf's driver are grouped by place, each group no wider or taller
+# than twice that reach. Each group gets a copy of the driver at its centre,
+# on the driver's input net, which is a net of the tree that drives only
+# buffers; if no sink is near the driver, the driver itself moves to the
+# last group. The sinks' arrival then changes by a wire, not by a stage.
+set split_clocks {ring_clk}
+set leaf_reach   30
+
+# Centre of an instance in um
+proc inst_centre {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Places an instance with its centre at x y in um
+proc place_centre {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+    [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_long_leaves {clock} {
+  set block [ord::get_db_block]
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  set leaves {}
+  dict for {pin corners} $registers {
+    dict lappend leaves [sta::sta_to_db_net [$pin net]] $pin
+  }
+  set split 0
+  set copies 0
+  set moved 0
+  dict for {net pins} $leaves {
+    set name [$net getName]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    lassign [inst_centre $inst] dx dy
+    set far {}
+    set near 0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [inst_centre [$iterm getInst]] x y
+      if {abs($x - $dx) + abs($y - $dy) > $::leaf_reach} {
+        lappend far [list $x $y $iterm]
+      } else {
+        incr near
+      }
+    }
+    if {![llength $far]} continue
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]]} {
+      puts "$clock leaf $name: [llength $far] sinks beyond $::leaf_reach um of its driver [$master getName], which is not copied"
+      continue
+    }
+    incr split
+    set groups {}
+    set group {}
+    foreach sink [lsort -real -index 0 $far] {
+      lassign $sink x y
+      if {[llength $group]} {
+        set ys [concat [lmap s $group {lindex $s 1}] $y]
+        if {$x - [lindex $group 0 0] > 2 * $::leaf_reach || \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > 2 * $::leaf_reach} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+    set last [expr {[llength $groups] - 1}]
+    for {set index 0} {$index <= $last} {incr index} {
+      set group [lindex $groups $index]
+      set cx [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 0}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
+      if {$near == 0 && $index == $last} {
+        place_centre $inst $cx $cy
+        incr moved
+        puts [format "$clock leaf %s: driver moved from (%.1f, %.1f) to its %d sinks at (%.1f, %.1f)" \
+          $name $dx $dy [llength $group] $cx $cy]
+        continue
+      }
+      incr copies
+      set copy [odb::dbInst_create $block $master clock_leaf_copy_$copies]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block clock_leaf_copy_${copies}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      place_centre $copy $cx $cy
+      puts [format "$clock leaf %s: %d sinks beyond %d um of its driver at (%.1f, %.1f), copy clock_leaf_copy_%d at (%.1f, %.1f)" \
+        $name [llength $group] $::leaf_reach $dx $dy $copies $cx $cy]
+    }
+  }
+  puts "$clock long leaves: $split split with $copies driver copies and $moved drivers moved"
+}
+
+# ============================================================================
 # Leaf balancing
 # ============================================================================
 
@@ -680,6 +806,9 @@ proc after_clock_tree {} {
   insert_clock_head
   build_sram_spine
   attach_tile_clocks
+  foreach clock $::split_clocks {
+    split_long_leaves $clock
+  }
   foreach clock $::balance_clocks {
     balance_clock_leaves $clock
   }
