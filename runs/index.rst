@@ -57,6 +57,7 @@ R28   dmap_top     (working)  clock tree   -7.8       -7.8           +0.6       
 R29a  dmap_top     2a85889    clock tree   -11.9      -11.9          +2.4                     22,088       r29_release_builds
 R29a  dmap_top     2a85889    detailed rte +30.0                     -22.0      0      0                   r29_release_builds
 R29b  dmap_top     38daed7    repair       +34.0      0              +4.6       0                          r29_release_builds
+R29c  dmap_top     801878d    clock tree   -7.8       -7.8           +0.6                     21,871       r29_release_builds
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that
@@ -102,7 +103,9 @@ settings that build B took. R29a is build A, whose figures after detailed
 routing are the repair stage's reading on extracted parasitics; it was
 stopped in the repair stage. R29b is build B after its repair stage, in
 the flow's reading; its sign-off failed gate simulation on the lockup net
-names.
+names and the clock slew at TT on one leaf of the ring. R29c is the clock
+tree stage of commit 801878d, which splits long ``ring_clk`` leaves, on
+build B's placed top.
 
 ``r25_power_baseline`` splits the sign-off power and the cell area of
 release 1.0's rebuild (R25) by level and cell class, before and after the

@@ -119,10 +119,9 @@ Flow setup / hold (ps)              0 / 0         +34.0 / +4.6     met
 =================================== ============= ================ ========
 
 The sign-off of build B's top (``signoff run signoff/dmap_top.toml``,
-started by ``make signoff``) had passed, among others, ``electrical``
-(13 of 13, no slew miss at SS), ``clocks`` (10 of 10), ``slack`` (30 of
-30) and ``power`` when this record was committed, and it reported
-``gatesim`` as an error:
+started by ``make signoff``) passed ``electrical`` (13 of 13, no slew miss
+at SS) and ``slack`` (48 of 48), and reported ``gatesim`` as an error
+(its full verdict is in the next section):
 
 .. code-block:: text
 
@@ -141,6 +140,89 @@ Commit 6432e1b names the nets ``scan_core_lockup_net_N``; it has
 not been built. Build B is therefore no release candidate, and its
 sign-off, Vt ECOs and remaining checks had not finished when this record
 was committed.
+
+Build B's sign-off as it ended
+------------------------------
+
+The sign-off of build B's top ended after this record was first
+committed, ``SIGNOFF FAIL`` with 20 checks passed. An earlier text of
+this record gave ``clocks`` and ``power`` as passed, read from the run's
+log before those checks had ended; as they ended:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 483 s
+           fail slew/func/TT: 92.608 ps (at most 60), u_ring/g_scale[8].u_node/store$_SDFF_NP0_/CLK; 12 of 6909 pins over
+           fail slew/shift/TT: 92.608 ps (at most 60), u_ring/g_scale[8].u_node/store$_SDFF_NP0_/CLK; 12 of 6909 pins over
+   SIGNOFF FAIL dmap_top (not signed off): 20 passed; failed: gatesim, equiv,
+   rtl, structure, crossings, power, ir, parasitics, clocks, record
+
+``rtl``, ``structure``, ``crossings``, ``equiv``, ``power``, ``ir`` and
+``gatesim`` stopped on the lockup net names in the netlist, and
+``parasitics`` on the 25 lockup nets whose SPEF pins were not found.
+``record`` failed on figures that moved with the new tree (cell area
+4,716.1 against 5,142.8 um2, wire length 361,010 against 368,380 um) and
+on the power figure that the failed ``power`` check did not write. The
+port skew items passed (``clk`` 44.0 ps at SS against the sign-off's
+47.05 ps).
+
+The 12 clock pins over the slew limit are all on one leaf of the ring's
+register tree, ``clknet_2_3__leaf_ring_clk_regs``. Its BUFx12 stands at
+x = 233 um and its 12 sinks (ring node registers and three lockups) from
+282 to 311 um, in the ring's row. The router gives the clock layers (M4
+and above) only to clock nets that drive buffers, so this leaf, a net of
+register pins, went mostly on M2: its worst pin read 92.6 ps at TT on
+build B's final SPEF, 88.5 ps on its routed top before the repair stage,
+and 91.4 ps on build A's routed top, so the tree of R27 made it and the
+settings of R28 did not. The repair stage's clock split (a copy of the
+driver for each far group of loads) left it alone, because it keeps the
+last group on a driver that has no load near it:
+
+.. code-block:: text
+
+   eco: clock net clknet_2_3__leaf_ring_clk_regs has no load near its driver, the last group stays on it
+   eco: clock net clknet_2_3__leaf_ring_clk_regs, worst load 92.8 ps at SS, 0 driver copies
+
+Commit 801878d splits such leaves at the clock tree stage, ahead of the
+leaf balancing, for ``ring_clk``: sinks over 30 um from their driver are
+grouped by place, and each group gets a copy of the driver at its centre,
+on the driver's input net, which drives only buffers and so keeps to the
+clock layers; where no sink is near, the driver itself moves. Trial R29c
+ran the clock tree stage of that commit on build B's placed top, at 8
+threads (placement parasitics; power at TT with default activity):
+
+.. code-block:: text
+
+   ring_clk leaf clknet_2_2__leaf_ring_clk_regs: 5 sinks beyond 30 um of its driver at (228.1, 82.9), copy clock_leaf_copy_1 at (180.6, 84.2)
+   ring_clk leaf clknet_2_2__leaf_ring_clk_regs: 2 sinks beyond 30 um of its driver at (228.1, 82.9), copy clock_leaf_copy_2 at (281.0, 84.0)
+   ring_clk leaf clknet_2_1__leaf_ring_clk_regs: 3 sinks beyond 30 um of its driver at (80.5, 82.4), copy clock_leaf_copy_3 at (47.0, 82.4)
+   ring_clk leaf clknet_2_1__leaf_ring_clk_regs: 5 sinks beyond 30 um of its driver at (80.5, 82.4), copy clock_leaf_copy_4 at (123.8, 84.0)
+   ring_clk leaf clknet_2_0__leaf_ring_clk_regs: 5 sinks beyond 30 um of its driver at (79.3, 80.9), copy clock_leaf_copy_5 at (13.7, 71.4)
+   ring_clk leaf clknet_2_3__leaf_ring_clk_regs: driver moved from (233.2, 82.8) to its 12 sinks at (298.7, 84.9)
+   ring_clk leaf clknet_3_6_0_u_ring\/output_clock: 2 sinks beyond 30 um of its driver at (343.4, 81.6), copy clock_leaf_copy_6 at (308.1, 84.8)
+   ring_clk long leaves: 5 split with 6 driver copies and 1 drivers moved
+
+================================ ============= =============
+Clock tree stage, build B's      E12 (build B) R29c
+placed top
+================================ ============= =============
+``ring_clk`` balance target (SS) 390.7 ps      409.7 ps
+``ring_clk`` early groups, rnd 1 30            105
+Balance buffers                  262           360
+Hold buffers                     1,619         1,628
+Cells                            25,744        25,857
+Clock power at TT                4.44 mW       4.48 mW
+Setup / hold (ps)                -7.8 / +0.6   -7.8 / +0.6
+================================ ============= =============
+
+The copies load the tree nets above them with up to 65 um more wire, and
+the ring's latest port group moved 19 ps later on the estimated wires,
+which cost 98 balance buffers on ring groups. A series buffer on each far
+group, tried first, moved the target to 439.2 ps and cost 294. Whether
+the split leaves stay under 60 ps once routed is read on the release
+build, not on this trial, which was not routed. An earlier version of
+the first paragraph of this section's source said the sign-off had
+passed ``clocks``; that was wrong.
 
 Not done
 --------

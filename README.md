@@ -73,10 +73,14 @@ What is open or weak, each with its figure:
   still counted (fixed in commit 282d1c2). Its routed top has 2,096 hold
   buffers (target at most 1,991, missed) and 26,569 placed cells (at most
   26,900, met); its power on the workload was not read. Its sign-off
-  passed slew, clocks and slack but failed gate simulation, and the scan
-  shift, label latency and flat timing checks failed, all because each
-  lockup flop of the core chains had an output net of its own name, which
-  Verilog does not allow (fixed in commit 6432e1b, not built). No
+  passed data slew and slack but failed gate simulation and the netlist
+  checks, and the scan shift, label latency and flat timing checks failed,
+  all because each lockup flop of the core chains had an output net of its
+  own name, which Verilog does not allow (fixed in commit 6432e1b). It
+  also failed the clock slew at TT: 12 ring pins on one leaf read up to
+  92.6 ps against 60 ps, because the router keeps leaf nets on the signal
+  layers and that leaf's sinks lay up to 78 um from its driver (split at
+  the clock tree stage by commit 801878d, trial R29c). No
   `signoff run --release` of release 1.1 exists.
 * Port registers of `clk` arrive up to +34.3 ps after the mean at SS on
   build B's routed top before its repair stage, and up to +52.8 ps after
