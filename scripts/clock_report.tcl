@@ -6,6 +6,7 @@
 # database and SPEF, one corner a session.
 
 source flow/lib/common.tcl
+source scripts/spef_read.tcl
 
 set corner $::env(CORNER)
 set odb    $build/6_final.odb
@@ -18,7 +19,7 @@ read_libraries $corner
 read_db $odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
-read_spef $spef
+read_spef_strict $spef
 sta::worst_slack_cmd max
 
 # ============================================================================

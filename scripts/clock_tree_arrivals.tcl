@@ -14,6 +14,7 @@ foreach file [list $::env(BUILD)/6_final.odb $::env(BUILD)/6_final.spef] {
 }
 
 source flow/lib/common.tcl
+source scripts/spef_read.tcl
 
 set corner $::env(CORNER)
 set out    $::env(OUT)
@@ -22,7 +23,7 @@ read_libraries $corner
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
-read_spef $build/6_final.spef
+read_spef_strict $build/6_final.spef
 sta::worst_slack_cmd max
 
 set db_block [ord::get_db_block]

@@ -7,6 +7,7 @@
 # estimated from placement, as the clock tree stage does.
 
 source flow/lib/common.tcl
+source scripts/spef_read.tcl
 source flow/$block/clock.tcl
 
 set corner $::env(CORNER)
@@ -24,7 +25,7 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_parasitic_rc
 if {$spef ne ""} {
-  read_spef $spef
+  read_spef_strict $spef
 } else {
   estimate_parasitics -placement
 }

@@ -54,6 +54,7 @@ clock_report() {
 
 step clock_tile        clock_report dmap_tile
 step clock_top         clock_report dmap_top
+step clock_report_case tests/cases/clock_report/run_case.sh unknown_pin
 step clock_picture     make clock-picture
 step clock_picture_case tests/cases/clock_picture/run_case.sh unparsed_row
 step flat_timing       scripts/flat_timing.sh

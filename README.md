@@ -230,7 +230,10 @@ recovery ECO and the project's own checks (specification, section 9.1):
 scan shift simulation of every chain, flat timing of both final netlists
 and SPEFs at SS and FF, the path class report and the hold of every scan
 hop in shift, the four-state reset check, Vt mix, layout targets,
-label latency and the clock report, each with its bad-input case. It then
+label latency and the clock report, each with its bad-input case. The
+clock report, the clock tree picture and the hold cause report stop on any
+warning while they read a SPEF (`scripts/spef_read.tcl`), since OpenSTA
+skips a pin or net that the netlist does not hold and reports the rest. It then
 runs the top's Vt ECO on the tile's ECO views, signs off `dmap_tile_vt` and
 `dmap_top_vt`, times the ECO netlists flat, writes the hand-off views and
 opens them as a user would, with the bad-input cases of the views check and
