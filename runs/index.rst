@@ -58,6 +58,7 @@ R29a  dmap_top     2a85889    clock tree   -11.9      -11.9          +2.4       
 R29a  dmap_top     2a85889    detailed rte +30.0                     -22.0      0      0                   r29_release_builds
 R29b  dmap_top     38daed7    repair       +34.0      0              +4.6       0                          r29_release_builds
 R29c  dmap_top     801878d    clock tree   -7.8       -7.8           +0.6                     21,871       r29_release_builds
+R30   dmap_tile    801878d    sign-off     +94.8      0              +13.0      0      0      841.7        r30_release_1_1
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 Runs marked "(working)" were made on the working tree before the commit that
