@@ -54,3 +54,65 @@ On the routed top before the repair stage (``5_route.odb`` and its SPEF):
 The repair stage's first session read setup +35.4 ps, hold -12.4 ps, 22
 slew misses and 38 clock nets over 55 ps at SS, and removed 24 balance
 buffers ahead of late port registers.
+
+Repair stage and final top
+--------------------------
+
+Round 1 (08:10 to 09:24) ended at setup -0.3 ps, hold -32.3 ps and 3
+slew misses; round 2, in a session of its own, ended at setup +28.0 ps,
+hold +3.9 ps and no slew miss, and the stage stopped after round 2.
+``make final-top`` ended at 10:38 (the top's build 14,615 s).
+
+The final top, from the database, ``scripts/clock_report.tcl``,
+``scripts/hold_causes.tcl`` at FF on the final SPEF and the power
+breakdown of the sign-off run:
+
+=================================== ============= ================ ========
+Figure                              Limit         R30              Result
+=================================== ============= ================ ========
+Hold buffers (``hold*`` at top)     at most 1,991 2,114            miss
+Placed cells                        at most 26,900 26,683          met
+Top's own power on the workload, TT at most 16.25 16.075 mW        met
+``clk`` port registers at SS        30 ps         -34.7 / +43.7    miss
+``clk`` port registers at FF        30 ps         -18.2 / +25.2    met
+``ring_clk`` port registers SS, FF  30 ps         -19.1 / +22.0,   met
+                                                  -13.7 / +15.8
+Tile clock pins at SS               26 ps apart   209.5 to 256.1   miss
+SRAM advance at FF                  at least 60   62.9 ps (least)  met
+Clock cells without a load          0             0                met
+=================================== ============= ================ ========
+
+The top's clock tree at SS, drawn by ``make clock-picture`` from this
+build (tree cells and leaf nets coloured by arrival):
+
+.. image:: r30_top_clock_tree.png
+
+Sign-off of the top
+-------------------
+
+``make signoff``'s run of ``signoff/dmap_top.toml`` ended ``SIGNOFF FAIL``
+with 28 checks passed (``clocks`` 16 of 16: no clock pin over 60 ps at
+TT) and two failed:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 48 items passed, 168 s
+           fail removal/func/TT: -0.002908 ns (at least 0), rst_n to u_core_reset/stage_1$_DFF_PN0_/RESETN; 1 of 2 endpoints miss
+           fail removal/func/FF: -0.005576 ns (at least 0), rst_n to u_core_reset/stage_1$_DFF_PN0_/RESETN; 1 of 2 endpoints miss
+           (the same in shift)
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 4728.8, recorded as 5142.8 (within 103)
+           fail power_mw: 131.22, recorded as 134.26 (within 2.69)
+
+``record`` fails because the figures moved with the new tree, which a
+``--record`` run writes. The removal miss is the release's blocker. The
+sign-off times ``rst_n`` against the register nearest the ``clk`` mean,
+which ``at_mean_arrival`` picks when the constraints are read; the
+sign-off reads them after the SPEF and picks
+``u_label_port/label_data[55]`` (203.6 ps at FF), while the first reset
+synchronizer flop is clocked at 238.9 ps. The flow's sessions
+(``load_corners`` in ``flow/lib/corners.tcl``) read the constraints right
+after the database, before any parasitics, so each picks its reference on
+arrivals without wires: the repair stage's round 2 read this path at
++2.8 ps after its last delay cell, and the finish stage's report at
+-9.4 ps. Release 1.1 is therefore not signed off by this build.

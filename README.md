@@ -82,6 +82,16 @@ What is open or weak, each with its figure:
   layers and that leaf's sinks lay up to 78 um from its driver (split at
   the clock tree stage by commit 801878d, trial R29c). No
   `signoff run --release` of release 1.1 exists.
+* Run R30 (`runs/r30_release_1_1.rst`), `make signoff` of commit 801878d
+  in a fresh clone, is the third release build. Its tile is `SIGNOFF
+  PASS` with `--release`, and its top meets the cell target (26,683) and
+  the power target (16.075 mW of its own cells at TT), misses the hold
+  buffer target (2,114), and passes 28 sign-off checks with no clock pin
+  over the slew limit, but fails removal at TT and FF by up to 5.6 ps on
+  `rst_n` into the first reset synchronizer flop. The flow reads the
+  constraints before the parasitics, so its sessions time port paths
+  against another reference register than the sign-off does; the repair
+  stage read that path at +2.8 ps. Release 1.1 is not signed off.
 * Port registers of `clk` arrive up to +34.3 ps after the mean at SS on
   build B's routed top before its repair stage, and up to +52.8 ps after
   round 1's clock driver copies. Four groups behind the `u_label_port`
