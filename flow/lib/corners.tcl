@@ -28,6 +28,20 @@ proc load_corners {odb tree_built} {
   set_dont_use $::dont_use_cells
 }
 
+# The SDC sets each port budget against the register nearest the clock's
+# mean arrival (at_mean_arrival), which it picks when it is read. Read
+# before any parasitics, as load_corners does, it picks on arrivals without
+# wires, while the sign-off reads its SPEF first. In run R30 the two chose
+# different registers for rst_n: the repair stage read the removal of the
+# first reset synchronizer flop at +2.8 ps, the finish stage at -9.4 ps and
+# the sign-off at -5.6 ps at FF; the final database read with its SPEF and
+# then the SDC gave the sign-off's register and -5.58 ps. A session that
+# has read a SPEF therefore reads the SDC again, which sets every budget
+# anew against the register picked on extracted wires.
+proc budgets_on_parasitics {} {
+  read_constraints $::flow_sdc
+}
+
 proc count_instances {pattern} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -50,6 +50,7 @@ proc read_extraction {stage odb} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::build/$stage.spef
   }
+  budgets_on_parasitics
 }
 
 # ============================================================================
@@ -684,6 +685,7 @@ if {$round == 1} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_eco_[expr {$round - 1}].spef
   }
+  budgets_on_parasitics
 }
 
 # ============================================================================

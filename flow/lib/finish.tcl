@@ -106,6 +106,7 @@ write_parasitics $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+budgets_on_parasitics
 
 report_tree 6_final
 report_corners 6_final
