@@ -116,3 +116,24 @@ after the database, before any parasitics, so each picks its reference on
 arrivals without wires: the repair stage's round 2 read this path at
 +2.8 ps after its last delay cell, and the finish stage's report at
 -9.4 ps. Release 1.1 is therefore not signed off by this build.
+
+End of the build
+----------------
+
+``make signoff`` ended with 38 steps passed and 2 failed (flat timing,
+views against flat, scan shift, label latency, path classes, shift hold,
+power breakdown and the Vt ECOs passed):
+
+.. code-block:: text
+
+   tile_signoff     SIGNOFF PASS dmap_tile: 28 passed
+   top_signoff      SIGNOFF FAIL dmap_top (not signed off): 28 passed; failed: slack, record
+   tile_vt_signoff  SIGNOFF PASS dmap_tile_vt: 29 passed
+   top_vt_signoff   SIGNOFF FAIL dmap_top_vt (not signed off): 29 passed; failed: frozen, record
+
+``signoff run --release`` passed on ``dmap_tile`` and ``dmap_tile_vt``
+and failed on ``dmap_top`` (slack). The ``--record`` and ``--release``
+runs of ``dmap_top_vt`` were stopped, and ``runs/signoff.csv`` was not
+rewritten. The ``frozen`` failure of ``dmap_top_vt`` was not read.
+Commit 897702f makes the repair and finish stages read the SDC again after
+the SPEF; it has not been built. Release 1.0 stays the signed-off release.
