@@ -134,6 +134,10 @@ power breakdown and the Vt ECOs passed):
 ``signoff run --release`` passed on ``dmap_tile`` and ``dmap_tile_vt``
 and failed on ``dmap_top`` (slack). The ``--record`` and ``--release``
 runs of ``dmap_top_vt`` were stopped, and ``runs/signoff.csv`` was not
-rewritten. The ``frozen`` failure of ``dmap_top_vt`` was not read.
+rewritten. ``frozen`` on ``dmap_top_vt`` fails because three of its
+``frozen.except`` patterns (``*rebuffer*``, ``*max_cap*``, ``clkload*``)
+match no change: the tree of R28 has no dummy loads, and the top's Vt ECO
+made no such cells. The list in ``signoff/dmap_top_vt.toml`` is not yet
+changed.
 Commit 897702f makes the repair and finish stages read the SDC again after
 the SPEF; it has not been built. Release 1.0 stays the signed-off release.
