@@ -6,10 +6,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The tile's run shares the machine with the top build (8 threads), the top's
-# with the project checks; the top's DRC is most of its run.
+# The tile's runs share the machine with the top build (8 threads); the top's
+# two runs share it with each other and the project checks, at 6 threads each
+# on the 15 cores of the build machine. The top's DRC is most of its run.
 tile_jobs=${SIGNOFF_TILE_JOBS:-4}
-top_jobs=${SIGNOFF_TOP_JOBS:-8}
+top_jobs=${SIGNOFF_TOP_JOBS:-6}
 logs=build/signoff_checks
 source scripts/step.sh
 
@@ -17,28 +18,33 @@ source scripts/step.sh
 # Tile
 # ============================================================================
 
-# The tile's sign-off runs while the top is built on the tile's views.
+# The tile's sign-off, its Vt ECO and that ECO's sign-off run while the top
+# is built on the tile's views: none of them reads the top, and the top's
+# Vt ECO needs the tile's Vt views as soon as the top is closed.
 step tile_build        make final-tile
 step_background tile_signoff signoff run signoff/dmap_tile.toml -j "$tile_jobs" --out build/signoff/dmap_tile
+step vt_tile           make vt-tile
+step_background tile_vt_signoff signoff run signoff/dmap_tile_vt.toml -j "$tile_jobs" --out build/signoff/dmap_tile_vt
 
 # ============================================================================
 # Top
 # ============================================================================
 
-# The top's sign-off reads the tile's run, and runs beside the tile's Vt ECO
-# and the project checks.
+# The top's sign-off reads the tile's run, and runs beside the top's Vt ECO,
+# that ECO's sign-off and the project checks.
 step top_build         make final-top
 step_wait tile_signoff
 step_background top_signoff signoff run signoff/dmap_top.toml -j "$top_jobs" --out build/signoff/dmap_top
 
 # ============================================================================
-# Vt recovery ECOs
+# Vt recovery ECO of the top
 # ============================================================================
 
-# Each level's ECO starts from its closed database; the top's is timed with
-# the tile's views after the tile's own ECO.
-step vt_tile           make vt-tile
-step_background tile_vt_signoff signoff run signoff/dmap_tile_vt.toml -j "$tile_jobs" --out build/signoff/dmap_tile_vt
+# The ECO starts from the closed top and is timed with the tile's views after
+# the tile's own ECO.
+step vt_top            make vt-top
+step_wait tile_vt_signoff
+step_background top_vt_signoff signoff run signoff/dmap_top_vt.toml -j "$top_jobs" --out build/signoff/dmap_top_vt
 
 # ============================================================================
 # Project checks
@@ -80,9 +86,6 @@ step shift_hold_case   tests/cases/shift_hold/run_case.sh foreign_hop tile
 step shift_hold_mode_case tests/cases/shift_hold/run_case.sh scan_en_low tile
 step power_breakdown   make power-breakdown power_configs="dmap_tile dmap_top"
 step power_breakdown_case tests/cases/power_breakdown/run_case.sh duplicated_row
-step vt_top            make vt-top
-step_wait tile_vt_signoff
-step_background top_vt_signoff signoff run signoff/dmap_top_vt.toml -j "$top_jobs" --out build/signoff/dmap_top_vt
 step vt_mix_eco        openroad -python -exit scripts/vt_mix.py build/dmap_tile_vt/6_final.odb build/dmap_top_vt/6_final.odb
 step flat_timing_eco   scripts/flat_timing.sh --out build/flat_timing/top_vt \
   --top-netlist build/dmap_top_vt/6_final.v --top-spef build/dmap_top_vt/6_final.spef \
