@@ -17,8 +17,9 @@ the layout run that covers it. DR-13 to DR-17 come from a second reading of
 the plan, done the same way, and RV2-1 to RV2-3 from a reading of the outline
 that was derived again at RTL freeze. RV3-1 to RV3-5 come from a reading of
 release 1.0, RV4-1 to RV4-5 from a reading of the plan for release
-1.1, and RV5-1 to RV5-5 from a reading of the release 1.1 work as it
-landed.
+1.1, RV5-1 to RV5-5 from a reading of the release 1.1 work as it
+landed, and RV5-6 and RV5-7 from the sign-off reports of its release
+builds (runs R29 and R30).
 
 The findings are listed in the table below.
 
@@ -186,12 +187,12 @@ The findings are listed in the table below.
      - high
      - The sign-off's port skew read 45.1 ps on R27's trial while the clock report, which gave only the late side of the data port registers, read +27.2 ps.
      - The clock report gives the earliest and the latest register of each clock at SS and FF, for the data ports and for every port, with their names.
-     - ``scripts/clock_report.tcl``, run R29; the routed top of build B reads +34.3 ps before its repair stage, and the sign-off's figure is compared in R29
+     - ``scripts/clock_report.tcl``, run R29; the routed top of build B reads +34.3 ps before its repair stage, and the sign-off's figure is compared in R29. Run R30's final top reads -34.7 / +43.7 ps at SS and -18.2 / +25.2 ps at FF for ``clk``: the 30 ps stays open at SS
    * - RV5-2
      - high
      - The tiles' flops were clocked 1 to 68 ps after the top registers' mean at SS in R27's trial, against 10 to 36 ps in release 1.0.
      - Traced on the release builds: each tile hangs on a tap 32 to 98 um away and is padded by up to five balance buffers to within 10 ps below the target on placement parasitics, and routing moves the pins apart (build A 10.3 ps, build B 29.2 ps at SS before the repair stage).
-     - run R29; the spread stays open where it exceeds 26 ps
+     - run R29; run R30's final top: 209.5 to 256.1 ps at SS, 46.6 ps apart; the spread stays open where it exceeds 26 ps
    * - RV5-3
      - high
      - The repair stage crashed in the router at the start of its second round in one session.
@@ -207,6 +208,16 @@ The findings are listed in the table below.
      - Three ring scan inputs reached 327.5 ps at SS after the repair stage, against 320 ps.
      - The repair stage repairs slew once more after its delay cells, reports every slew miss, and runs another round while any is left, up to three rounds.
      - run R29, electrical check of the sign-off
+   * - RV5-6
+     - high
+     - Build B of R29 failed the sign-off's clock slew at TT: 12 ``ring_clk`` pins on one leaf read up to 92.6 ps against 60 ps, because the router keeps leaf nets on the signal layers and that leaf's sinks lay up to 78 um from its driver.
+     - At the clock tree stage each ``ring_clk`` leaf sink more than 30 um from its driver gets a copy of the driver beside it, on the driver's input net, or the driver moves when no sink is near it (``split_long_leaves`` in the top's clock script).
+     - trial R29c; run R30: no ``ring_clk`` pin over 60 ps at TT on the routed top, and the sign-off's ``clocks`` check 16 of 16
+   * - RV5-7
+     - high
+     - R30's sign-off failed removal on ``rst_n`` into the first reset synchronizer flop by 2.9 ps at TT and 5.6 ps at FF, while the repair stage read +2.8 ps on the same path: the port budgets take their reference register when the constraints are read, and the flow read them before the parasitics, the sign-off after.
+     - The repair and finish stages read the constraints again after each SPEF (``budgets_on_parasitics`` in the flow's corner library), so their port budgets use the sign-off's reference register.
+     - R30's final database: the finish stage's reading of that path goes from -9.43 to -5.93 ps, the sign-off's -5.58 ps; a release build with the fix is open
 
 2. Notes on the cover
 =====================

@@ -82,6 +82,34 @@ SRAM advance at FF                  at least 60   62.9 ps (least)  met
 Clock cells without a load          0             0                met
 =================================== ============= ================ ========
 
+The final top's hold buffers by cause, from ``scripts/hold_causes.tcl``
+at FF on the final SPEF (it counts every ``hold*`` instance, the
+hierarchical ones inside the top's modules too, and the repair stage's
+``mend_hold`` cells, so its total of 2,454 is above the 2,114 counted as
+``hold*`` at the top; "hold ps" is the worst hold with the buffers, "bare
+ps" with each chain's buffers taken as wire):
+
+.. code-block:: text
+
+   class                             chains   hold  area um2  balance  area um2    total    hold ps    bare ps
+   reset synchronizers                    8     14       1.4        1       0.1       15       -9.4     -121.9
+   register ring (ring_clk)             131    270      27.6      122      12.5      392       18.9     -157.4
+   port inputs                          393    396      40.4       13       1.3      409        0.1      -59.9
+   port outputs                           8      8       0.8       42       4.3       50       74.3       37.4
+   SRAM inputs                            0      0       0.0        0       0.0        0          -          -
+   scan hops                            373    375      38.3        0       0.0      375       18.5      -37.4
+   top registers into tile inputs         0      0       0.0       18       1.8       18          -          -
+   tile outputs into top registers        4      4       0.4       19       1.9       23       54.0       13.4
+   tile clock pins                        0      0       0.0       13       1.3       13          -          -
+   top registers, other                1321   1387     141.6       78       8.0     1465       21.7      -15.2
+   total                               2238   2454     250.5      306      31.2     2760
+
+"Top registers, other" holds 1,387 of the 2,454: register-to-register
+paths inside the top whose clock arrivals differ by more than their data
+delay at FF. It is the largest class, as it was in R27's trial. The reset
+synchronizers' -9.4 ps with their buffers is the removal path of the
+sign-off's miss below, read with the flow's reference register.
+
 The top's clock tree at SS, drawn by ``make clock-picture`` from this
 build (tree cells and leaf nets coloured by arrival):
 
@@ -137,7 +165,9 @@ runs of ``dmap_top_vt`` were stopped, and ``runs/signoff.csv`` was not
 rewritten. ``frozen`` on ``dmap_top_vt`` fails because three of its
 ``frozen.except`` patterns (``*rebuffer*``, ``*max_cap*``, ``clkload*``)
 match no change: the tree of R28 has no dummy loads, and the top's Vt ECO
-made no such cells. The list in ``signoff/dmap_top_vt.toml`` is not yet
-changed.
+made no such cells. Commit fb45be2 takes the three patterns out of
+``signoff/dmap_top_vt.toml``; ``hold*`` matched two changed cells in this
+build, so a build whose Vt ECO moves no hold buffer fails ``frozen`` the
+same way.
 Commit 897702f makes the repair and finish stages read the SDC again after
 the SPEF; it has not been built. Release 1.0 stays the signed-off release.

@@ -27,12 +27,12 @@ on another machine (runs R25 and R26) passed all 27 steps of `make signoff` and 
 placed cells, 134.25 mW, setup +33.7 ps and hold +1.7 ps. Every figure
 that rests on the SRAM's typical-only model is an estimate.
 
-The branch `main` now carries the work of release 1.1, which has not yet
-completed a `make signoff` and is **not signed off**:
+The branch `main` now carries the work of release 1.1, which is **not
+signed off**:
 
-* The tile rebuilds byte for byte (R23), and its timing views read no
-  tile pin better than flat timing in hold at FF, nor more than 0.9 ps
-  better in setup at SS, on release 1.0's top (R24).
+* The tile rebuilds byte for byte (R23, and again in R29 and R30), and its
+  timing views read no tile pin better than flat timing in hold at FF, nor
+  more than 0.9 ps better in setup at SS, on release 1.0's top (R24).
 * The power and area of each level are split by cell class from the
   sign-off's own power (R25, `scripts/power_breakdown.py`). In release
   1.0 the top's own cells take 19.12 mW of the block's 134.25 mW, 8.27 mW
@@ -40,70 +40,67 @@ completed a `make signoff` and is **not signed off**:
 * The worst path of each class and the hold of every scan hop in `shift`
   are reported (R26).
 * The top's clock tree no longer waits for the tile row, and the core
-  chains are stitched again by clock leaf after the tree (R27). At the
-  clock tree stage this cut the hold buffers from 3,450 to 1,876 and the
-  cells from 29,086 to 26,822 on release 1.0's placed top. One trial was
-  routed and signed off on release 1.0's tile views
-  (`runs/r27_top_clock_tree.rst`): 2,002 hold buffers against 3,982,
-  27,057 placed cells against 29,888, the top's own power 17.40 mW
-  against 19.12 mW (-9.0%), setup +36.5 ps and hold +4.6 ps. It is
-  `SIGNOFF FAIL` on three slew pins at SS (327.5 ps against 320 ps) in
-  the ring, and the sign-off's port skew figure rose to 45.1 ps. All
-  three targets of the release are missed by this one attempt.
+  chains are stitched again by clock leaf after the tree (R27, attempt 1
+  on the recovery targets). The tree builder inserts no dummy loads and
+  uses BUFx4 leaf and balance buffers, and hold is repaired to 5 ps at the
+  clock tree stage (R28, attempts 2 and 3). Long `ring_clk` leaves are
+  split at the clock tree stage (R29c).
 * Both Vt ECOs move only the cells that their configuration's `[frozen]`
   exceptions name, and read that list from the configuration.
-* The top's tree builder inserts no dummy loads and uses BUFx4 leaf and
-  balance buffers, and hold is repaired to 5 ps at the clock tree stage
-  (R28). On the placed top of the first release build this took the
-  stage's balance buffers from 873 to 262, its hold buffers from 1,940 to
-  1,619, its cells from 27,295 to 25,744 and the tree's power at TT from
-  5.98 to 4.44 mW (placement parasitics, default activity).
 * The repair stage runs each round in an openroad session of its own, and
-  the SRAM chain keeps no buffer without a load.
+  reads the constraints again after each SPEF so that its port budgets
+  use the sign-off's reference register (commit 897702f). The SRAM chain
+  keeps no buffer without a load.
+
+The recovery targets of release 1.1, after three attempts (figures at the
+routed top; R27's trial used release 1.0's tile views, R29 and R30 the
+views of R24):
+
+| Target | Limit | R22 (1.0) | Best of the attempts | R30 | Result |
+|---|---|---|---|---|---|
+| Hold buffers (`hold*` at the top) | at most 1,991 | 3,982 | 2,002 (R27 trial) | 2,114 | missed |
+| Placed cells of the top | at most 26,900 | 29,888 | 26,569 (R29 build B) | 26,683 | met |
+| Top's own power on the workload at TT | at most 16.25 mW | 19.12 mW | 16.075 mW (R30) | 16.075 mW | met |
+
+The hold target is missed by 123 buffers in R30. By cause at FF on R30's
+final top (`scripts/hold_causes.tcl`, which also counts the hierarchical
+`hold*` and the repair stage's `mend_hold` cells, 2,454 in all), 1,387 sit
+on register-to-register paths among the top's own registers whose clock
+arrivals differ by more than their data delay at FF, 396 on port inputs,
+375 on scan hops and 270 on the ring's paths: the tree that balances less
+(attempts 2 and 3) takes out balance buffers, and part of what they did
+returns as hold buffers after routing. No fourth attempt was made.
 
 What is open or weak, each with its figure:
 
-* Release 1.1 is not signed off. Two `make signoff` builds of it ran in
-  fresh clones (`runs/r29_release_builds.rst`). Build A (commit 2a85889)
-  was stopped in its repair stage to give its cores to build B (commit
-  38daed7, with the settings of R28). Build B's repair stage ran each
-  round in a session of its own without a crash, met setup, hold and slew
-  in the flow's reading after round 2, and then went into a third round
-  because clock nets over the split bound, which only round 1 can change,
-  still counted (fixed in commit 282d1c2). Its routed top has 2,096 hold
-  buffers (target at most 1,991, missed) and 26,569 placed cells (at most
-  26,900, met); its power on the workload was not read. Its sign-off
-  passed data slew and slack but failed gate simulation and the netlist
-  checks, and the scan shift, label latency and flat timing checks failed,
-  all because each lockup flop of the core chains had an output net of its
-  own name, which Verilog does not allow (fixed in commit 6432e1b). It
-  also failed the clock slew at TT: 12 ring pins on one leaf read up to
-  92.6 ps against 60 ps, because the router keeps leaf nets on the signal
-  layers and that leaf's sinks lay up to 78 um from its driver (split at
-  the clock tree stage by commit 801878d, trial R29c). No
-  `signoff run --release` of release 1.1 exists.
-* Run R30 (`runs/r30_release_1_1.rst`), `make signoff` of commit 801878d
-  in a fresh clone, is the third release build. Its tile is `SIGNOFF
-  PASS` with `--release`, and its top meets the cell target (26,683) and
-  the power target (16.075 mW of its own cells at TT), misses the hold
-  buffer target (2,114), and passes 28 sign-off checks with no clock pin
-  over the slew limit, but fails removal at TT and FF by up to 5.6 ps on
-  `rst_n` into the first reset synchronizer flop. The flow reads the
-  constraints before the parasitics, so its sessions time port paths
-  against another reference register than the sign-off does; the repair
-  stage read that path at +2.8 ps. Release 1.1 is not signed off.
-* Port registers of `clk` arrive up to +34.3 ps after the mean at SS on
-  build B's routed top before its repair stage, and up to +52.8 ps after
-  round 1's clock driver copies. Four groups behind the `u_label_port`
-  column gates (+36.6 to +42.5 ps) have no balance buffer that the repair
-  stage can remove. On build B's final top they lie from -34.6 to
-  +44.0 ps of the mean at SS, against the specification's 30 ps.
-* The tiles' clock pins are spread by the leaf balancing, which pads each
-  tile to within 10 ps below the target on placement parasitics through
-  up to five balance buffers, from taps 32 to 98 um away. Routed, before
-  the repair stage, they lie 10.3 ps apart at SS in build A and 29.2 ps in
-  build B, and 47.1 ps apart on build B's final top, against release
-  1.0's 26 ps.
+* Release 1.1 is not signed off. Build B of R29 (commit 38daed7) failed
+  its sign-off on lockup net names (fixed in commit 6432e1b) and on the
+  clock slew at TT of one long `ring_clk` leaf, 92.6 ps against 60 ps
+  (fixed in commit 801878d). R30 (`runs/r30_release_1_1.rst`), `make
+  signoff` of commit 801878d, signed off the tile and its Vt ECO with
+  `--release`, and its top passed 28 sign-off checks, among them every
+  clock slew, but missed removal on `rst_n` into the first reset
+  synchronizer flop by 5.6 ps at FF: the flow picked the port budgets'
+  reference register before reading parasitics (fixed in commit 897702f,
+  design review RV5-7). Its `dmap_top_vt` run failed `frozen` on three
+  exception patterns that match no change (taken out in commit fb45be2).
+  R31, `make signoff` of commit fb45be2 in a fresh clone, is the build
+  that has these fixes together; it was started on 2026-12-24 and had not
+  ended when this was written.
+* The `[frozen]` exceptions of `dmap_top_vt` must each match a cell that
+  the Vt ECO changes. In R30 `hold*` matched two changed cells, so a build
+  whose ECO moves no hold buffer fails `frozen` on a correct ECO.
+* Port registers of `clk` lie from -34.7 to +43.7 ps of the mean at SS on
+  R30's final top (-18.2 to +25.2 ps at FF), against the specification's
+  30 ps. Four groups behind the `u_label_port` column gates have no
+  balance buffer that the repair stage can remove, and round 1's clock
+  driver copies add delay to others.
+* The tiles' clock pins lie from 209.5 to 256.1 ps at SS on R30's final
+  top, 46.6 ps apart against release 1.0's 26 ps. The leaf balancing pads
+  each tile to within 10 ps below the target on placement parasitics
+  through up to five balance buffers, from taps 32 to 98 um away, and
+  routing and the repair stage move the pins apart (R30 routed, before
+  the repair stage: 29.9 ps).
 * The router of this machine's OpenROAD can crash when one session runs
   several repair rounds. In R27's trial the session stopped at the start
   of its second round, after the port-skew trim had destroyed the nets of
@@ -119,33 +116,21 @@ What is open or weak, each with its figure:
   restarting: `flow/lib/eco.sh` runs each repair round in an openroad
   session of its own, from the previous round's database and SPEF. The
   design and the rounds' edits are unchanged by it.
-* Hold margins are thin: +1.7 ps at FF in both modes at the top (sign-off
-  and flat timing), with the repair stage's 5 ps hold margin inside the
-  band and 12 ps on port paths.
-* Run R23 (`runs/r23_tile_repeat.rst`) makes the tile rebuild byte for
-  byte. The place stage destroyed the scan stitch's dead nets in an order
-  that followed heap addresses, which set the database slots of later
-  cells and so the detailed route, and the SPEF and GDS carried the time
-  of their writing. The fix changes the tile's route and views (up to
-  2.78 ps on an SS arc, `clk` pin 3.2907 to 3.2968 fF) and is an input of
-  every stage of the top. The top and both Vt ECOs have not been rebuilt
-  or signed off on it, so the figures below are those of release 1.0.
-* The tile's views are now written with slew tables (run R24,
-  `runs/r24_tile_views.rst`), and on R22's top no tile pin reads more than
-  1 ps better with the SS view than flat in setup at SS, nor better with
-  the FF view in hold at FF (`scripts/view_against_flat.py`). Each view
-  serves one analysis, so the SS view reads hold at SS out of a tile up to
-  18 ps high and the FF view setup at FF up to 10 ps high. The top has not
-  been rebuilt or signed off on these views, and its tree will clock the
-  tiles about 7 ps earlier at SS by their insertion.
+* Hold margins are thin: +1.7 ps at FF in both modes at the top in
+  release 1.0 (sign-off and flat timing), with the repair stage's 5 ps
+  hold margin inside the band and 12 ps on port paths.
+* The tile's views are written with slew tables (R24). Each view serves
+  one analysis, so the SS view reads hold at SS out of a tile up to 18 ps
+  high and the FF view setup at FF up to 10 ps high.
 * Flat timing's `shift` sessions leave 12,979 of the top's 13,101 scan
   hops (781 of the tile's 786) untimed, because sta passes no rising edge
   through a clock gate whose SE pin is held at 1. The sign-off times them,
   and so does `scripts/shift_hold.sh`, with SE released on the gates
   (worst +1.7 ps at FF, run R26).
 
-Rows of the table below that name R12 or earlier have not been measured
-again.
+The table below gives release 1.0's figures (R22) unless a row names
+another run; it has not been measured again on a release 1.1 build. Rows
+that name R12 or earlier have not been measured again since.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -235,22 +220,26 @@ with a bad input that must fail.
     make signoff
 
 rebuilds both levels to GDS as far as their inputs changed, runs `signoff
-run` on the tile beside the top's build and on the top beside the tile's Vt
-recovery ECO and the project's own checks (specification, section 9.1):
+run` on the tile, the tile's Vt recovery ECO and `signoff run` on its result
+beside the top's build, then the top's `signoff run`, its Vt ECO and that
+ECO's `signoff run` beside each other and the project's own checks
+(specification, section 9.1):
 scan shift simulation of every chain, flat timing of both final netlists
 and SPEFs at SS and FF, the path class report and the hold of every scan
 hop in shift, the four-state reset check, Vt mix, layout targets,
 label latency and the clock report, each with its bad-input case. The
 clock report, the clock tree picture and the hold cause report stop on any
 warning while they read a SPEF (`scripts/spef_read.tcl`), since OpenSTA
-skips a pin or net that the netlist does not hold and reports the rest. It then
-runs the top's Vt ECO on the tile's ECO views, signs off `dmap_tile_vt` and
-`dmap_top_vt`, times the ECO netlists flat, writes the hand-off views and
+skips a pin or net that the netlist does not hold and reports the rest
+(the hand-off SDC and views checks, `scripts/handoff_sdc.tcl` and
+`scripts/handoff_timing.tcl`, still read SPEF without that guard). It then
+times the ECO netlists flat, writes the hand-off views and
 opens them as a user would, with the bad-input cases of the views check and
-of the plain SDC. From an empty build folder, run R22's first invocation
-took 3 hours 28 minutes up to the hand-off views: the tile's build 11
-minutes, the top's 2 hours 26 minutes at 8 threads (detailed route 41
-minutes, repair stage 89 minutes), each top sign-off about 15 minutes. It runs outside CI; its logs are in
+of the plain SDC. From an empty build folder, run R30 took 6 hours 32
+minutes: the tile's build 23 minutes, the top's 4 hours 4 minutes at 8
+threads (detailed route 65 minutes, each repair round about 75 minutes in
+a session of its own), and the sign-off runs and checks after it 2 hours 6
+minutes, in the order before commit fb45be2. It runs outside CI; its logs are in
 `build/signoff_checks/`.
 
     make views
