@@ -485,22 +485,46 @@ proc net_drivers {pin} {
     [get_ports -quiet -of_objects $net -filter "direction == input"]]
 }
 
-# Worst setup in ps of the paths into a pin or through its net's drivers.
+# Worst setup in ps of the paths that a delay cell ahead of a load pin
+# slows: the paths into the pin and those that leave its cell's outputs
+# after passing the pin's net driver. The second set holds the paths that a
+# clear pin starts through its flop (RESETN to QN to the next stage), which
+# neither the pin's slack nor -through the pin reports (run R20c). Paths
+# from the driver to the net's other loads keep their delay and are not
+# read. With every path through the driver read, paths of rst_n's other
+# loads at 14.7 ps of setup kept a delay cell from stage_2's clear pin,
+# whose own paths had 67.3 ps, and its removal stayed at -0.9 ps at FF
+# (run R31, round 1); with this reading the same round puts an HB1 there
+# and reads +11.6 ps (trial R31a).
 # In the shift pass it is read with the test mode at 1 and at 0: at 1 the
 # func path from rst_n through stage_2's clear pin to stage_3 is blocked at
 # the synchronizer's bypass gate, and a delay cell on stage_3 D that the
 # shift reading allowed broke func setup by 164.8 ps (trial on run R20c).
 set mend_guard_cases {}
 
+# Output pins of the cell of a pin; none for a port
+proc cell_outputs {pin} {
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} { return {} }
+  return [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+}
+
 proc setup_guard {pin} {
   set cases $::mend_guard_cases
   if {![llength $cases]} { set cases {""} }
   set setup 1e30
+  set outputs [cell_outputs $pin]
   foreach value $cases {
     if {$value ne ""} { shift_ports_to $value }
     set setup [expr {min($setup, [get_property $pin slack_max])}]
-    foreach through [concat [list $pin] [net_drivers $pin]] {
-      foreach end [find_timing_paths -path_delay max -through $through -group_path_count 1] {
+    # A search frees the path ends of the one before it: each is read at once
+    set throughs [list [list $pin]]
+    if {[llength $outputs]} {
+      foreach driver [net_drivers $pin] { lappend throughs [list $driver $outputs] }
+    }
+    foreach through $throughs {
+      set options {}
+      foreach pins $through { lappend options -through $pins }
+      foreach end [find_timing_paths -path_delay max {*}$options -group_path_count 1] {
         set setup [expr {min($setup, [$end slack] * 1e12)}]
       }
     }
