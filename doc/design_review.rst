@@ -216,8 +216,8 @@ The findings are listed in the table below.
    * - RV5-7
      - high
      - R30's sign-off failed removal on ``rst_n`` into the first reset synchronizer flop by 2.9 ps at TT and 5.6 ps at FF, while the repair stage read +2.8 ps on the same path: the port budgets take their reference register when the constraints are read, and the flow read them before the parasitics, the sign-off after.
-     - The repair and finish stages read the constraints again after each SPEF (``budgets_on_parasitics`` in the flow's corner library), so their port budgets use the sign-off's reference register.
-     - R30's final database: the finish stage's reading of that path goes from -9.43 to -5.93 ps, the sign-off's -5.58 ps; a release build with the fix is open
+     - The repair and finish stages read the constraints again after each SPEF (``budgets_on_parasitics`` in the flow's corner library), so their port budgets use the sign-off's reference register. A delay cell's setup guard reads only the paths that the cell slows (the load pin's and its cell's outputs'), so that the second synchronizer flop's clear pin can take one.
+     - R30's final database: the finish stage's reading of that path goes from -9.43 to -5.93 ps, the sign-off's -5.58 ps. Run R31 (with the first fix): the second flop's removal read -0.9 ps after round 1's hold repair and got no delay cell; trial R31a (with both) puts an HB1 there and reads +11.6 ps in round 1. A release build with both fixes is open
 
 2. Notes on the cover
 =====================

@@ -60,10 +60,16 @@ R29b  dmap_top     38daed7    repair       +34.0      0              +4.6       
 R29c  dmap_top     801878d    clock tree   -7.8       -7.8           +0.6                     21,871       r29_release_builds
 R30   dmap_tile    801878d    sign-off     +94.8      0              +13.0      0      0      841.7        r30_release_1_1
 R30   dmap_top     801878d    sign-off     +50.4      0              -5.6       0      0      21,958       r30_release_1_1
+R31   dmap_tile    fb45be2    sign-off     +94.8      0              +13.0      0      0      841.7        r31_release_1_1
+R31   dmap_top     fb45be2    repair       +8.1       0              +0.9       0      0      21,958       r31_release_1_1
+R31a  dmap_top     (working)  repair rd 1                            +11.6                                r31_release_1_1
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 R30's top hold figure is the sign-off's ``hold_slack_ns``, which is the
-removal of ``rst_n`` at the first reset synchronizer flop at FF.
+removal of ``rst_n`` at the first reset synchronizer flop at FF. R31's top
+row gives the flow's figures after the repair stage, and R31a's hold is
+the second synchronizer flop's removal at FF after round 1's delay cells,
+before that round's route.
 
 Runs marked "(working)" were made on the working tree before the commit that
 holds their change, and R10 and R13 were made on scratch copies with one

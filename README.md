@@ -84,9 +84,24 @@ What is open or weak, each with its figure:
   reference register before reading parasitics (fixed in commit 897702f,
   design review RV5-7). Its `dmap_top_vt` run failed `frozen` on three
   exception patterns that match no change (taken out in commit fb45be2).
-  R31, `make signoff` of commit fb45be2 in a fresh clone, is the build
-  that has these fixes together; it was started on 2026-12-24 and had not
-  ended when this was written.
+  R31 (`runs/r31_release_1_1.rst`), `make signoff` of commit fb45be2 in
+  a fresh clone, is the build that has these fixes together. Its tile and
+  the tile's Vt ECO are `SIGNOFF PASS` with `--release`, and its top's
+  sign-off passed slack (48 of 48 items, removal included) among its
+  first 26 checks; the top has 2,096 hold buffers (target missed) and
+  reads hold +0.9 ps at FF in the flow, under the +1.7 ps of release 1.0.
+  Its flat timing fails func setup at SS by 7.5 ps on the path from
+  `rst_n` through the first synchronizer flop's clear pin and a hold
+  buffer to the second flop's D pin, read against a reference register
+  about 15 ps later than the sign-off's. The build and its `--record` and
+  `--release` runs had not ended when this was written; release 1.0 stays
+  the signed-off release.
+* The repair stage's delay cell guard read every path through a load
+  pin's net driver, and so left the second reset synchronizer flop's
+  clear pin without a cell in R31 (-0.9 ps, then +1.7 ps of removal after
+  the round's clock changes). Commit f7fe148 reads only the paths that the
+  cell slows; in trial R31a (round 1 on R31's routed top) the pin gets an
+  HB1 and reads +11.6 ps. It has not been built to sign-off.
 * The `[frozen]` exceptions of `dmap_top_vt` must each match a cell that
   the Vt ECO changes. In R30 `hold*` matched two changed cells, so a build
   whose ECO moves no hold buffer fails `frozen` on a correct ECO.
