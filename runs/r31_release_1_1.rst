@@ -133,3 +133,12 @@ is clocked 416.8 ps after the source at SS (the sign-off's SS reference
 in R30: 401.6 ps), so flat timing reads this path about 15 ps tighter than
 the sign-off, whose ``slack`` passed. Release 1.1 is therefore not signed
 off by this build: one project check fails.
+
+Later, at 20:30: the top's run of ``make signoff`` ended ``SIGNOFF FAIL
+dmap_top (not signed off): 29 passed; failed: record``, the record failing
+because the figures moved (cell area 4,728.3 against 5,142.8 um2, power
+131.21 against 134.26 mW, setup +9.1 against +33.1 ps), which the
+``--record`` run writes. The ``dmap_top_vt`` run failed ``frozen`` on one
+name, ``hold*``, which matched no change: R31's Vt ECO moved no hold
+buffer (R30's moved two). The ``--record`` and ``--release`` runs were
+stopped with the session.

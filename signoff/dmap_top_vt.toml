@@ -16,8 +16,9 @@ gds   = "build/dmap_top_vt/6_final.gds"
 # ============================================================================
 
 # The ECO swaps cells between Vt flavours in place, and only cells that the
-# exceptions below name: the port, repair, slew, wire and hold buffers. It
-# reads this list itself
+# exceptions below name: the port, repair, slew and wire buffers. Hold
+# buffers are left out: R30's ECO moved two of them and R31's none, and a
+# name that matches no change fails the check. It reads this list itself
 # (eco/vt_common.tcl). Every other cell, every place and every wire and via
 # stays as closed.
 [frozen]
@@ -25,7 +26,7 @@ start  = "build/dmap_top/6_final.odb"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
           "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-except = ["input*", "output*", "*place*", "*load_slew*", "*wire*", "hold*"]
+except = ["input*", "output*", "*place*", "*load_slew*", "*wire*"]
 reason = "the Vt recovery ECO moves these cells to RVT in place, with their pins and wires unchanged"
 
 # ============================================================================

@@ -103,8 +103,12 @@ What is open or weak, each with its figure:
   cell slows; in trial R31a (round 1 on R31's routed top) the pin gets an
   HB1 and reads +11.6 ps. It has not been built to sign-off.
 * The `[frozen]` exceptions of `dmap_top_vt` must each match a cell that
-  the Vt ECO changes. In R30 `hold*` matched two changed cells, so a build
-  whose ECO moves no hold buffer fails `frozen` on a correct ECO.
+  the Vt ECO changes. In R30 `hold*` matched two changed cells and in R31
+  none, so R31's `dmap_top_vt` run failed `frozen` on that name alone;
+  `hold*` is now out of the list, so the ECO leaves
+  hold buffers as they are. The other names each matched many changes in
+  R30, but a build whose ECO moves none under one of them fails the same
+  way.
 * Port registers of `clk` lie from -34.7 to +43.7 ps of the mean at SS on
   R30's final top (-18.2 to +25.2 ps at FF), against the specification's
   30 ps. Four groups behind the `u_label_port` column gates have no
