@@ -4,7 +4,7 @@
 
 # Each block's runs repeat exactly only at a fixed thread count
 threads_dmap_tile := 4
-threads_dmap_top  := 8
+threads_dmap_top  := 12
 FLOW_SDC    ?=
 SHELL       := /bin/bash
 MAKEFLAGS   += --no-print-directory
@@ -422,4 +422,4 @@ clock-picture:
 # folder signoff/ would otherwise make the target look up to date.
 .PHONY: signoff
 signoff:
-	@scripts/signoff.sh
+	@SIGNOFF_RELEASE=$(or $(RELEASE),0) scripts/signoff.sh

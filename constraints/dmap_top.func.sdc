@@ -32,6 +32,14 @@ set_case_analysis 0 [get_ports test_mode]
 # assertion within the rst_n budget resets the core on the third edge.
 set sta_preset_clear_arcs_enabled 1
 
+# At an assertion of rst_n, the first synchronizer flop's clear arc moves the
+# second flop's D while rst_n clears the second flop itself, which then
+# ignores D until rst_n is released; a release does not pass a clear arc.
+# That D check is false (proof in the integration notes, section 6.1). The
+# release stays checked as recovery and removal at both flops, and the
+# assertion through the second flop's clear to the third.
+set_false_path -from [get_ports rst_n] -through [get_pins {u_core_reset/stage_1*/QN}] -to [get_pins {u_core_reset/stage_2*/D}]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

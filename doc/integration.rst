@@ -202,7 +202,23 @@ enables. The release is timed as recovery and removal at the first two
 flops, and the assertion through their clear pins to the third. The
 constraints enable these arcs with the OpenSTA variable
 ``sta_preset_clear_arcs_enabled``, and another timer needs its own setting
-to time them, as the header of the hand-off SDC states. Run R22's sign-off
+to time them, as the header of the hand-off SDC states.
+
+One path through these arcs is false, and both modes' constraints remove it
+with ``set_false_path -from rst_n -through`` the first flop's ``QN`` ``-to``
+the second flop's ``D``. The argument: the arc from ``RESETN`` to ``QN`` of
+``DFFASRHQNx1`` is a negative-unate preset arc in the kit's Liberty, so only
+a falling ``RESETN`` (an assertion) moves ``QN``, and a release never
+travels it. Both flops take their ``RESETN`` from ``rst_n``, so whenever an
+assertion reaches the second flop's ``D`` through the first flop, ``rst_n``
+is also clearing the second flop, which ignores ``D`` and clock edges until
+the release. A value captured there before its own clear arrives is cleared
+too, and the timed assertion path through the second flop's clear bounds
+when that happens. The release of the second flop, and its ``D`` from the
+first flop's clock arc, stay timed. Run R31's flat timing failed setup at
+SS by 7.5 ps on this path alone (through a hold buffer that the flow had
+put there for the same false check); with the exception, the same netlists
+read +48.9 ps at SS in ``func``. Run R22's sign-off
 passed recovery and removal at SS, TT and FF. In ``shift``, where
 ``test_mode`` bypasses the synchronizer, ``rst_n`` also reaches the third
 flop through the bypass gate, and that hold path is timed and met as well.

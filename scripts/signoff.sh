@@ -6,13 +6,35 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The tile's runs share the machine with the top build (8 threads); the top's
-# two runs share it with each other and the project checks, at 6 threads each
-# on the 15 cores of the build machine. The top's DRC is most of its run.
+# The tile's runs share the machine with the top build (12 threads); the
+# top's two runs share it with each other and the project checks, at 6
+# threads each on the 15 cores of the build machine. The top's DRC is most
+# of its run.
 tile_jobs=${SIGNOFF_TILE_JOBS:-4}
 top_jobs=${SIGNOFF_TOP_JOBS:-6}
 logs=build/signoff_checks
 source scripts/step.sh
+
+# With SIGNOFF_RELEASE=1 (make signoff RELEASE=1) each sign-off is a release:
+# a run with --record writes the build's figures to runs/signoff.csv, and a
+# whole run with --release then judges everything, the record included. The
+# record run leaves out the two checks that make no recorded figure and take
+# most of a run's time (drc and mutants); the release run has every check.
+# Without it, each sign-off is one whole run that compares its figures with
+# the committed record.
+release=${SIGNOFF_RELEASE:-0}
+record_checks=lock,design,bench,coverage,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,record
+
+# $1 configuration name, $2 cores
+sign_off() {
+  local name=$1 jobs=$2
+  if [ "$release" = 1 ]; then
+    signoff run "signoff/$name.toml" --record --only "$record_checks" -j "$jobs" --out "build/signoff/${name}_record" || return 1
+    signoff run "signoff/$name.toml" --release -j "$jobs" --out "build/signoff/$name"
+  else
+    signoff run "signoff/$name.toml" -j "$jobs" --out "build/signoff/$name"
+  fi
+}
 
 # ============================================================================
 # Tile
@@ -22,9 +44,9 @@ source scripts/step.sh
 # is built on the tile's views: none of them reads the top, and the top's
 # Vt ECO needs the tile's Vt views as soon as the top is closed.
 step tile_build        make final-tile
-step_background tile_signoff signoff run signoff/dmap_tile.toml -j "$tile_jobs" --out build/signoff/dmap_tile
+step_background tile_signoff sign_off dmap_tile "$tile_jobs"
 step vt_tile           make vt-tile
-step_background tile_vt_signoff signoff run signoff/dmap_tile_vt.toml -j "$tile_jobs" --out build/signoff/dmap_tile_vt
+step_background tile_vt_signoff sign_off dmap_tile_vt "$tile_jobs"
 
 # ============================================================================
 # Top
@@ -34,7 +56,7 @@ step_background tile_vt_signoff signoff run signoff/dmap_tile_vt.toml -j "$tile_
 # that ECO's sign-off and the project checks.
 step top_build         make final-top
 step_wait tile_signoff
-step_background top_signoff signoff run signoff/dmap_top.toml -j "$top_jobs" --out build/signoff/dmap_top
+step_background top_signoff sign_off dmap_top "$top_jobs"
 
 # ============================================================================
 # Vt recovery ECO of the top
@@ -44,7 +66,7 @@ step_background top_signoff signoff run signoff/dmap_top.toml -j "$top_jobs" --o
 # the tile's own ECO.
 step vt_top            make vt-top
 step_wait tile_vt_signoff
-step_background top_vt_signoff signoff run signoff/dmap_top_vt.toml -j "$top_jobs" --out build/signoff/dmap_top_vt
+step_background top_vt_signoff sign_off dmap_top_vt "$top_jobs"
 
 # ============================================================================
 # Project checks
@@ -109,6 +131,6 @@ step handoff_sdc_case  env HANDOFF_BUILD=build/dmap_top_vt HANDOFF_TILE_VT=build
 
 echo
 for name in tile_signoff top_signoff tile_vt_signoff top_vt_signoff; do
-  printf '  %-16s %s\n' "$name" "$(grep -h '^SIGNOFF' $logs/$name.log 2>/dev/null | tail -n 1)"
+  grep -h '^SIGNOFF' "$logs/$name.log" 2>/dev/null | sed "s/^/  $(printf '%-16s' "$name") /"
 done
 tally
