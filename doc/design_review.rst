@@ -18,8 +18,8 @@ the plan, done the same way, and RV2-1 to RV2-3 from a reading of the outline
 that was derived again at RTL freeze. RV3-1 to RV3-5 come from a reading of
 release 1.0, RV4-1 to RV4-5 from a reading of the plan for release
 1.1, RV5-1 to RV5-5 from a reading of the release 1.1 work as it
-landed, and RV5-6 and RV5-7 from the sign-off reports of its release
-builds (runs R29 and R30).
+landed, and RV5-6 to RV5-8 from the sign-off reports of its release
+builds (runs R29 to R31).
 
 The findings are listed in the table below.
 
@@ -217,7 +217,12 @@ The findings are listed in the table below.
      - high
      - R30's sign-off failed removal on ``rst_n`` into the first reset synchronizer flop by 2.9 ps at TT and 5.6 ps at FF, while the repair stage read +2.8 ps on the same path: the port budgets take their reference register when the constraints are read, and the flow read them before the parasitics, the sign-off after.
      - The repair and finish stages read the constraints again after each SPEF (``budgets_on_parasitics`` in the flow's corner library), so their port budgets use the sign-off's reference register. A delay cell's setup guard reads only the paths that the cell slows (the load pin's and its cell's outputs'), so that the second synchronizer flop's clear pin can take one.
-     - R30's final database: the finish stage's reading of that path goes from -9.43 to -5.93 ps, the sign-off's -5.58 ps. Run R31 (with the first fix): the second flop's removal read -0.9 ps after round 1's hold repair and got no delay cell; trial R31a (with both) puts an HB1 there and reads +11.6 ps in round 1. A release build with both fixes is open
+     - R30's final database: the finish stage's reading of that path goes from -9.43 to -5.93 ps, the sign-off's -5.58 ps. Run R31 (with the first fix): the second flop's removal read -0.9 ps after round 1's hold repair and got no delay cell; trial R31a (with both) puts an HB1 there and reads +11.6 ps in round 1. Run R32 (both fixes): round 1 puts an HB1 on the second flop's clear pin and an HB4 on the first's
+   * - RV5-8
+     - high
+     - R31's flat timing failed func setup at SS by 7.5 ps on the path from ``rst_n`` through the first reset synchronizer flop's clear arc and a hold buffer to the second flop's ``D``, read against the flat session's reference register for the ``rst_n`` budget, about 15 ps later than the sign-off's.
+     - The path is false: the clear arc carries only an assertion, which clears the second flop too. Both modes' constraints remove it with its argument (integration notes, section 6.1); the release and the assertion through the second flop's clear stay timed.
+     - R31's netlists with the exception: flat func setup at SS +48.9 ps, the sign-off's ``sdc``, ``exceptions``, ``constrained`` and ``slack`` pass; run R32
 
 2. Notes on the cover
 =====================

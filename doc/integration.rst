@@ -216,9 +216,12 @@ the release. A value captured there before its own clear arrives is cleared
 too, and the timed assertion path through the second flop's clear bounds
 when that happens. The release of the second flop, and its ``D`` from the
 first flop's clock arc, stay timed. Run R31's flat timing failed setup at
-SS by 7.5 ps on this path alone (through a hold buffer that the flow had
-put there for the same false check); with the exception, the same netlists
-read +48.9 ps at SS in ``func``. Run R22's sign-off
+SS by 7.5 ps on this path alone; with the exception, the same netlists
+read +48.9 ps at SS in ``func``. The path runs through a hold buffer on
+the second flop's ``D``, which serves the first flop's clock path: on
+R31's final top at FF, with the flow's constraints and SPEF, that path
+holds by +45.3 ps with the buffer's 35.4 ps (the second flop is clocked
+32 ps after the first), and the path from ``rst_n`` by +93.7 ps. Run R22's sign-off
 passed recovery and removal at SS, TT and FF. In ``shift``, where
 ``test_mode`` bypasses the synchronizer, ``rst_n`` also reaches the third
 flop through the bypass gate, and that hold path is timed and met as well.

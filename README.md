@@ -85,23 +85,28 @@ What is open or weak, each with its figure:
   design review RV5-7). Its `dmap_top_vt` run failed `frozen` on three
   exception patterns that match no change (taken out in commit fb45be2).
   R31 (`runs/r31_release_1_1.rst`), `make signoff` of commit fb45be2 in
-  a fresh clone, is the build that has these fixes together. Its tile and
-  the tile's Vt ECO are `SIGNOFF PASS` with `--release`, and its top's
-  sign-off passed slack (48 of 48 items, removal included) among its
-  first 26 checks; the top has 2,096 hold buffers (target missed) and
-  reads hold +0.9 ps at FF in the flow, under the +1.7 ps of release 1.0.
-  Its flat timing fails func setup at SS by 7.5 ps on the path from
-  `rst_n` through the first synchronizer flop's clear pin and a hold
-  buffer to the second flop's D pin, read against a reference register
-  about 15 ps later than the sign-off's. The build and its `--record` and
-  `--release` runs had not ended when this was written; release 1.0 stays
-  the signed-off release.
+  a fresh clone, signed off the tile and its Vt ECO with `--release`; its
+  top passed 29 sign-off checks and failed only `record` (its figures
+  moved, which a `--record` run writes), its `dmap_top_vt` run failed
+  `frozen` on `hold*` (taken out in commit 03f4142), and its flat timing
+  failed func setup at SS by 7.5 ps on a false path from `rst_n` through
+  the first synchronizer flop's clear arc to the second flop's D pin
+  (removed by an exception in commit 2ee83a1, design review RV5-8).
+  R32 (`runs/r32_release_1_1.rst`) is `make signoff RELEASE=1` of commit
+  2ee83a1 in a fresh clone; see that record for where it stood when this
+  was written. Release 1.0 stays the signed-off release.
 * The repair stage's delay cell guard read every path through a load
   pin's net driver, and so left the second reset synchronizer flop's
   clear pin without a cell in R31 (-0.9 ps, then +1.7 ps of removal after
   the round's clock changes). Commit f7fe148 reads only the paths that the
-  cell slows; in trial R31a (round 1 on R31's routed top) the pin gets an
-  HB1 and reads +11.6 ps. It has not been built to sign-off.
+  cell slows; in trial R31a and in R32's round 1 the pin gets an HB1.
+* Each of the top's repair rounds routes every net again from its guides
+  (`eco_reroute_all` in `flow/dmap_top/clock.tcl`, since in R19 the router
+  stopped on pins without an access point on nets that kept their wires),
+  about 50 minutes at 12 threads, so a round that only mends a few slew
+  misses costs as much as the first: R32's round 2 ended with setup +24.1 ps and
+  hold +5.2 ps but three ring scan paths at 328.9 to 330.5 ps of slew at
+  SS against 320 ps, and so ran a third round.
 * The `[frozen]` exceptions of `dmap_top_vt` must each match a cell that
   the Vt ECO changes. In R30 `hold*` matched two changed cells and in R31
   none, so R31's `dmap_top_vt` run failed `frozen` on that name alone;
@@ -257,9 +262,22 @@ opens them as a user would, with the bad-input cases of the views check and
 of the plain SDC. From an empty build folder, run R30 took 6 hours 32
 minutes: the tile's build 23 minutes, the top's 4 hours 4 minutes at 8
 threads (detailed route 65 minutes, each repair round about 75 minutes in
-a session of its own), and the sign-off runs and checks after it 2 hours 6
-minutes, in the order before commit fb45be2. It runs outside CI; its logs are in
+a session of its own, since each round's detailed route starts again from
+the guides), and the sign-off runs and checks after it 2 hours 6
+minutes, in the order before commit fb45be2. The top's flow now runs at 12
+threads (commit 2ee83a1), since the detailed routes are most of its time
+and nothing else runs beside them. It runs outside CI; its logs are in
 `build/signoff_checks/`.
+
+    make signoff RELEASE=1
+
+is the release build: each of the four sign-offs is a run with `--record`
+that leaves out `drc` and `mutants` (the two checks that give no recorded
+figure and take most of a run), which writes the build's figures to
+`runs/signoff.csv`, followed by a whole run with `--release` into
+`build/signoff/NAME/`. Without `RELEASE=1` each sign-off is one whole run
+that compares its figures with the committed record, and fails `record`
+when a rebuild moves them by more than 2%.
 
     make views
 
