@@ -64,15 +64,15 @@ R31   dmap_tile    fb45be2    sign-off     +94.8      0              +13.0      
 R31   dmap_top     fb45be2    repair       +8.1       0              +0.9       0      0      21,958       r31_release_1_1
 R31a  dmap_top     (working)  repair rd 1                            +11.6                                r31_release_1_1
 R32   dmap_tile    2ee83a1    sign-off     +94.8      0              +13.0      0      0      841.7        r32_release_1_1
-R32   dmap_top     2ee83a1    repair rd 2  +24.1      0              +5.2       0                           r32_release_1_1
+R32   dmap_top     2ee83a1    sign-off     +22.8      0              +5.3       0             4,749.1      r32_release_1_1
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 R30's top hold figure is the sign-off's ``hold_slack_ns``, which is the
 removal of ``rst_n`` at the first reset synchronizer flop at FF. R31's top
 row gives the flow's figures after the repair stage, and R31a's hold is
 the second synchronizer flop's removal at FF after round 1's delay cells,
-before that round's route. R32's top row gives the flow's figures at the
-end of its second repair round.
+before that round's route. R32's top row gives its record run's figures
+(every check but DRC and mutants; the DRC column stays empty).
 
 Runs marked "(working)" were made on the working tree before the commit that
 holds their change, and R10 and R13 were made on scratch copies with one

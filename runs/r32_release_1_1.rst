@@ -89,8 +89,8 @@ Round  Time          Start                            Edits
                      over 55 ps                       cells; 553 cells changed
 2      00:01-00:55   setup +22.0, hold -24.6 ps,      20 balance buffers removed; 22
                      0 slew misses                    cells changed
-3      00:55-        setup +24.1, hold +5.2 ps,
-                     3 slew misses
+3      00:55-02:02   setup +24.1, hold +5.2 ps,       slew repair; 6 cells changed,
+                     3 slew misses                    12 nets routed again
 ====== ============= ================================ ===============================
 
 Round 1's delay cells include an HB1 on the second synchronizer flop's
@@ -105,13 +105,88 @@ ring scan paths over the 320 ps slew limit at SS:
    u_ring/g_scale[3].u_node/_144_/A                   328.9 ps
    u_ring/g_scale[3].u_node/node_data[24]$_DFF_N_/QN  328.9 ps
 
-so the stage ran a third round, which routes every net again as the
-others do (about 55 minutes).
+so the stage ran a third round, which resized or buffered six cells and
+routed every net again as the others do (about 60 minutes, 12 of them
+beside a CI run on the same machine). It ended at setup +23.8 ps at SS and
+hold +5.3 ps at FF in both modes, with no slew miss, and ``make
+final-top`` passed at 02:05 (15,772 s; R31 16,168 s at 8 threads with
+two rounds). The finish stage reads 2,109 hold buffers at the top
+(R31 2,096; target at most 1,991).
+
+Top sign-off: the record run
+----------------------------
+
+The top's ``--record`` run (every check but ``drc`` and ``mutants``) ended
+at 02:12:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL dmap_top (not signed off): 27 passed; not applicable: frozen, antenna, rebuilt, record; not run: mutants, drc, faults
+
+``slack`` passed 48 of 48 items, ``clocks`` 16 of 16, ``electrical`` 13 of
+13, ``exceptions`` 3 of 3 (18 exceptions), ``lvs``, ``routing``,
+``equiv``, ``rtl``, ``gatesim``, ``bench``, ``power`` and ``ir`` all
+passed. Its figures beside the rows of ``runs/signoff.csv`` that it
+replaced (release 1.0's):
+
+=============================== ============ ============
+Figure                          1.0 record   R32
+=============================== ============ ============
+Setup slack at SS               +33.1 ps     +22.8 ps
+Hold slack at FF                +1.8 ps      +5.3 ps
+Cell area of the top's cells    5,142.8 um2  4,749.1 um2
+Power on the workload at TT     134.26 mW    131.36 mW
+Wire length                     368,382 um   362,286 um
+Exceptions / excepted ends      16 / 956     18 / 958
+=============================== ============ ============
+
+The hold slack is above the +1.7 ps floor that the recovery targets set.
+
+Project checks and the clock report
+-----------------------------------
+
+Flat timing (``scripts/flat_timing.sh``, both final netlists and SPEFs)
+passed in ``make signoff`` at 02:32:
+
+.. code-block:: text
+
+   mode   corner  setup wns  setup tns   hold wns   hold tns  unannotated   time  result
+   func   slow         10.5        0.0       26.5        0.0            0   149s  pass
+   func   fast        232.3        0.0        5.3        0.0            0   128s  pass
+   shift  slow        421.6        0.0       39.5        0.0            0    83s  pass
+   shift  fast        691.5        0.0        9.8        0.0            0    84s  pass
+
+From ``scripts/clock_report.tcl`` on the final top (R31 beside it):
+
+=================================== ============== ================ ================ ========
+Figure                              Limit          R31              R32              Result
+=================================== ============== ================ ================ ========
+Hold buffers (``hold*`` at top)     at most 1,991  2,096            2,109            miss
+``clk`` data port registers at SS   30 ps          -34.8 / +44.0    -20.1 / +28.4    met
+``clk`` data port registers at FF   30 ps          -18.5 / +24.9    -10.0 / +14.9    met
+``clk`` all port registers, SS, FF  30 ps                           +40.6, +26.3     miss (SS)
+``ring_clk`` port registers SS, FF  30 ps          +23.0, +16.7     -5.3 / +20.1,    met
+                                                                    -1.9 / +18.4
+Tile clock pins at SS               26 ps apart    209.1 to 256.5   209.2 to 259.4   miss
+Clock cells without a load          0              0                0                met
+=================================== ============== ================ ================ ========
+
+The latest ``clk`` register among all ports' registers at SS is
+``u_packer/g_position[0].u_gearbox/held[12]`` (+40.6 ps); the sign-off's
+``clocks`` check passed 16 of 16 items. The SRAM advance, the placed
+cell count and the power breakdown were not yet read when this was
+written. The top's clock tree at SS (``make clock-picture``):
+
+.. image:: r32_top_clock_tree.png
 
 Where the build stands
 ----------------------
 
-At 01:05 UTC the top's repair stage was in round 3; the top's sign-off,
-its Vt ECO and the project checks had not started. Release 1.0 stays the
-signed-off release until a build of release 1.1 passes every sign-off and
-project check.
+At 02:35 UTC, 5 h 27 min after the start, ``make signoff RELEASE=1`` was
+in its last part: the tile's and ``dmap_tile_vt``'s record and release
+runs had passed, the top's and ``dmap_top_vt``'s ``--release`` runs (the
+top's DRC takes about 40 minutes) and the remaining project checks
+(path classes, shift hold, power breakdown, Vt mix, the ECO netlists'
+flat timing, views and their checks) were running. Its result is not in
+this record, and ``runs/signoff.csv`` keeps release 1.0's rows. Release 1.0 stays the signed-off release until a build of
+release 1.1 passes every sign-off and project check and is recorded.

@@ -93,8 +93,13 @@ What is open or weak, each with its figure:
   the first synchronizer flop's clear arc to the second flop's D pin
   (removed by an exception in commit 2ee83a1, design review RV5-8).
   R32 (`runs/r32_release_1_1.rst`) is `make signoff RELEASE=1` of commit
-  2ee83a1 in a fresh clone; see that record for where it stood when this
-  was written. Release 1.0 stays the signed-off release.
+  2ee83a1 in a fresh clone: the tile and `dmap_tile_vt` passed their
+  `--release` runs, the top's record run passed its 27 checks (all but
+  `drc` and `mutants`; setup +22.8 ps at SS, hold +5.3 ps at FF, 131.36 mW),
+  and flat timing passed in both modes at SS and FF (func setup +10.5 ps,
+  hold +5.3 ps). The top's release runs and the last project checks had
+  not ended when this was written. Release 1.0 stays the signed-off
+  release.
 * The repair stage's delay cell guard read every path through a load
   pin's net driver, and so left the second reset synchronizer flop's
   clear pin without a cell in R31 (-0.9 ps, then +1.7 ps of removal after
@@ -116,11 +121,13 @@ What is open or weak, each with its figure:
   way.
 * Port registers of `clk` lie from -34.7 to +43.7 ps of the mean at SS on
   R30's final top (-18.2 to +25.2 ps at FF), against the specification's
-  30 ps. Four groups behind the `u_label_port` column gates have no
+  30 ps. On R32's final top the data port registers lie from -20.1 to
+  +28.4 ps at SS, but the registers of all ports reach +40.6 ps (a packer
+  gearbox register). Four groups behind the `u_label_port` column gates have no
   balance buffer that the repair stage can remove, and round 1's clock
   driver copies add delay to others.
 * The tiles' clock pins lie from 209.5 to 256.1 ps at SS on R30's final
-  top, 46.6 ps apart against release 1.0's 26 ps. The leaf balancing pads
+  top, 46.6 ps apart against release 1.0's 26 ps (R32: 209.2 to 259.4 ps). The leaf balancing pads
   each tile to within 10 ps below the target on placement parasitics
   through up to five balance buffers, from taps 32 to 98 um away, and
   routing and the repair stage move the pins apart (R30 routed, before
