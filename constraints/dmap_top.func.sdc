@@ -120,8 +120,15 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # ring_rst_n is synchronized on ring_clk, so its wire to the synchronizer is bounded by one core period.
 set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n]
-# Hold is meaningless for an asynchronous input that is synchronized.
-set_false_path -hold -from [get_ports ring_rst_n]
+# ring_rst_n clears the synchronizer's first two flops asynchronously to
+# ring_clk: their removal checks, and the paths that an assertion starts
+# through their clear arcs, have no hold requirement, and a release that
+# falls in the recovery window costs one ring cycle (interface
+# specification, section 7.2). With test_mode high the pin reaches the
+# third flop through the bypass gate, a path synchronous to ring_clk whose
+# hold stays timed; with test_mode low that gate blocks it.
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins {u_ring_reset/stage_1*/RESETN u_ring_reset/stage_2*/RESETN}]
+set_false_path -hold -from [get_ports ring_rst_n] -through [get_pins {u_ring_reset/stage_1*/QN u_ring_reset/stage_2*/QN}]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and ring_clk

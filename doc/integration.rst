@@ -236,16 +236,27 @@ section 7.1).
 
 ``ring_rst_n`` is asynchronous and has no budget outside the block. It is
 synchronized on ``ring_clk`` by its own ``dmap_reset_sync``. The constraints
-give it a zero input delay on ``ring_clk`` only to name its clock, bound its
-wire to the synchronizer by 941 ps with clock latency ignored, and remove
-its hold check. After ``ring_rst_n`` rises, the first ring word accepted is
+of both modes give it a zero input delay on ``ring_clk`` only to name its
+clock and bound its wire to the synchronizer by 941 ps with clock latency
+ignored. They remove its hold checks at the clear pins of the synchronizer's
+first two flops and on the paths that an assertion starts through their
+clear arcs, since it is asynchronous to ``ring_clk`` there. With
+``test_mode`` high the pin reaches the third flop through the bypass gate,
+a path synchronous to ``ring_clk``: ``shift`` times its hold against the
+zero input delay, and the repair stage's shift pass mends it with delay
+cells. With ``test_mode`` low the bypass gate blocks that path. After ``ring_rst_n`` rises, the first ring word accepted is
 the one sampled at the fifth ring edge with ``ring_rst_n`` high, or the
 sixth if the release falls in the synchronizer's recovery window
 (interface specification, section 7.2).
 
-At power-up both resets must be held low together for at least eight
-``ring_clk`` cycles, because the configuration is cleared only while both
-are asserted (interface specification, section 7.3).
+The configuration is cleared only while both resets are asserted
+(interface specification, section 7.3). Whenever both resets are low
+together, both must stay low together for at least eight ``ring_clk``
+cycles. A reset of one domain that does not overlap the other's must be
+asserted no earlier than the other domain's first accepted transfer after
+its release: E5 of the core, or the fifth ring edge with ``ring_rst_n`` high
+(the sixth in the recovery window). Six ``ring_clk`` periods after that
+release always meet this.
 
 7. Port timing
 ==============

@@ -136,6 +136,9 @@ edge *n+2* (a gap in pin cycle *c* forbids a beat in pin cycle *c+3*, so
 G = 3). A beat is driven whenever slices are waiting and no gap forbids it,
 so with a backlog a gap costs exactly one beat. The time from a word to its
 beat is not fixed, because it depends on the format sequence and the gaps.
+With no other set waiting and no gap, the beat of a set is driven from edge
+n+13 at the latest, where n is the edge at which the word that completes the
+set was accepted.
 
 5.3 Buffering and overflow
 --------------------------
@@ -216,11 +219,14 @@ executed, and the ring raises a request to the core. On the request the core
 copies the scale shadows into the scales in use, copies the slot table
 shadows into the pending slot table, takes a snapshot of the overflow flag
 and the drop counter, clears both if ``COMMIT`` was written with bit 0 set,
-and acknowledges. The ring then loads ``STATUS`` and ``DROPS`` from the
+and acknowledges. The snapshot and the clear are one step, so each drop is
+counted in exactly one snapshot taken with bit 0 set. A drop of a set whose
+last word is accepted within 16 cycles of the load may fall in either. The ring then loads ``STATUS`` and ``DROPS`` from the
 snapshot, and the commit closes when the four-phase handshake has completed,
 which unlocks every node. A new scale applies from the next word to enter its
 tile, and every LLR of one word uses one scale. A new slot table applies
-from the next pattern start.
+from the next pattern start. The first word to use the new scales also takes
+the new slot table if it is a pattern start.
 
 While a commit is open, ``COMMIT`` reads 1, writes to configuration
 registers and to ``COMMIT`` are refused with BUSY, and reads proceed. A
@@ -237,7 +243,8 @@ commit has closed, every word accepted afterwards uses the committed scales.
 Let K1 be the first edge at which ``rst_n`` is sampled low. From edge K3,
 every valid and state register of the core domain is cleared and stays
 cleared while ``rst_n`` is low, so ``label_valid`` and ``llr_valid`` are low
-from K3. Words sampled at K1 and K2 are discarded. A word accepted at an
+from K3. ``label_data`` and ``llr_data`` are not cleared and keep their last
+values. Words sampled at K1 and K2 are discarded. A word accepted at an
 earlier edge *n* still gives its labels if n+5 is before K3, and every LLR
 that has not been driven by K3 is discarded, including partial slices, the
 FIFO and the read-ahead buffer. ``sym_valid``, ``slot_strobe`` and
@@ -251,8 +258,8 @@ asserted, and the first word after the reset loads the active table from
 them. It clears the overflow flag and the drop counter. The
 ring keeps running, and a commit that is open during a core reset is
 completed after it, because the ring ignores the acknowledge while the core
-is in reset and the core answers an open request 15 cycles after it leaves
-reset. The delay lets the ring see the end of a short core reset before the
+is in reset and the core answers an open request at E20, 15 cycles after
+E5, so that the word accepted at E20 is the first to use it. The delay lets the ring see the end of a short core reset before the
 snapshot is taken again.
 
 Both internal reset signals pass two asynchronous-assertion flops and then
@@ -260,7 +267,8 @@ two more flops, and only the last flop, or a register copy of it, drives
 synchronous resets, input masking and clock-gate enables. This avoids a partial reset when an
 assertion lands close to an edge. With ``test_mode`` high the two
 asynchronous flops are bypassed, and the first word accepted after a release
-is the one sampled at E3.
+is the one sampled at E3, and on the ring the word sampled at the third ring
+edge with ``ring_rst_n`` high.
 
 7.2 Ring reset
 --------------
@@ -268,7 +276,9 @@ is the one sampled at E3.
 Let R1 be the first ``ring_clk`` rising edge at which ``ring_rst_n`` is
 sampled low. From R3 the ring ignores ``ring_in_valid``, drives
 ``ring_out_valid`` low, closes any open commit and unlocks the nodes, and
-clears ``STATUS`` and ``DROPS``. The shadows are kept. After ``ring_rst_n``
+clears ``STATUS`` and ``DROPS``. ``ring_out_data`` keeps its last word. Words
+sampled at R1 and R2, and words in the ring at R3, are discarded, and a write
+among them may or may not have been executed. The shadows are kept. After ``ring_rst_n``
 rises, the first word accepted is the one sampled at the fifth ring edge at
 which ``ring_rst_n`` is high (the sixth if the release falls within the
 synchronizer's recovery window). The core keeps running. A ring reset alone
@@ -284,8 +294,13 @@ either the old one or the committed one.
 ---------------
 
 The shadows, the scales in use and the pending slot table with its count
-are cleared only while both resets are asserted together, as at power-up. Both
-must then be held low for at least eight ``ring_clk`` cycles. Every cleared
+are cleared only while both resets are asserted together, as at power-up.
+Whenever both resets are low together, both must stay low together for at
+least eight ``ring_clk`` cycles. A reset of one domain that does not overlap
+the other's must be asserted no earlier than the other domain's first
+accepted transfer after its release: E5 of the core, or the fifth ring edge
+with ``ring_rst_n`` high (the sixth in the recovery window). Six
+``ring_clk`` periods after that release always meet this. Every cleared
 register reads 0, so the default configuration is one SP-128 slot of one
 word and a scale of 0 in every tile.
 

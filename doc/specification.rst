@@ -301,13 +301,21 @@ Signal                                Scheme        Reason
 ===================================== ============= ========================================
 commit request (ring to core)         synchronizer  level of a four-phase handshake
 commit acknowledge (core to ring)     synchronizer  level of a four-phase handshake
-ring reset state (ring to core)       synchronizer  level, held for many cycles
-core reset state (core to ring)       synchronizer  level, held for many cycles
+ring reset state (ring to core)       synchronizer  level of one ``ring_clk`` cycle or more
+core reset state (core to ring)       synchronizer  level, used only as given below
 shadow scales, slot table, count      qualified     locked while the request is high
 COMMIT clear bit                      qualified     locked while the request is high
 status snapshot (core to ring)        qualified     held while the acknowledge is high
 ``ring_rst_n`` pin                    reset         asynchronous pin, ``dmap_reset_sync``
 ===================================== ============= ========================================
+
+The ring's reset lasts at least one ``ring_clk`` cycle, over five ``clk``
+cycles, so the core always sees it. The core's reset can last three ``clk``
+cycles, less than one ``ring_clk`` period, so the ring's synchronizer can
+miss it. The ring needs the core's reset only for the clear of both resets,
+which is held for eight ring cycles (interface specification, section 7.3),
+and to ignore the acknowledge, where the core's wait of 15 cycles after its
+reset covers a short reset that the ring missed.
 
 6.5 Test
 --------

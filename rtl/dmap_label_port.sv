@@ -23,8 +23,9 @@ module dmap_label_port (
   // The tiles run in lockstep, so every tile's label_valid is the same. The
   // valid pin takes the tile beside it and each column's gate its own tile,
   // which keeps every enable inside its column.
-  // The tiles take reset one cycle after the core, so labels can still
-  // arrive while rst is high. They must not replace the labels on the port.
+  // rst stays high through the cycle in which the tiles take their own reset
+  // (dmap_top), so labels of words from before a reset can still arrive
+  // while rst is high. They must not replace the labels on the port.
   for (genvar column = 0; column < 8; column++) begin : g_column
     logic        load;
     logic        data_clock;

@@ -85,7 +85,22 @@ module dmap_top (
   // ==========================================================================
 
   // Every tile registers rst once inside, so rst goes to the tiles directly
-  // to keep the first accepted word at E5.
+  // to keep the first accepted word at E5. The tiles' registers therefore
+  // clear one cycle after the top's, and in that cycle their outputs still
+  // carry words accepted before the reset. tile_reset copies the tiles'
+  // reset register, and the label port and the packer, which take the
+  // tiles' outputs, stay in reset while rst or tile_reset is high. This
+  // also holds for a reset of one cycle, which test mode passes to rst
+  // unchanged.
+  logic tile_reset;
+  logic output_reset;
+
+  always_ff @(posedge clk) begin
+    tile_reset <= rst;
+  end
+
+  assign output_reset = rst | tile_reset;
+
   logic [63:0]  scales;
   logic [7:0]   tile_label_valid;
   logic [127:0] tile_label_data;
@@ -235,7 +250,7 @@ module dmap_top (
 
   dmap_label_port u_label_port (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (output_reset),
     .scan_en          (scan_en),
     .tile_label_valid (tile_label_valid),
     .tile_label_data  (tile_label_data),
@@ -253,7 +268,7 @@ module dmap_top (
 
   dmap_packer u_packer (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (output_reset),
     .scan_en       (scan_en),
     .llr_in_valid  (llr_in_valid),
     .llr_in_format (llr_in_format),

@@ -69,7 +69,7 @@ reason = "levels of the four-phase commit handshake"
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.reset", "u_ring_reset.reset"]
-reason = "each domain's reset state, seen by the other through a two-flop synchronizer and held for many cycles"
+reason = "each domain's reset state through a two-flop synchronizer. The ring's reset lasts at least one ring_clk cycle, over five clk cycles. The core's reset can be shorter than a ring_clk cycle, and the ring needs it only for the clear of both resets, which is held for eight ring cycles, and to ignore the acknowledge, where the core's 15-cycle wait after its reset covers a short reset that the ring missed"
 
 [[crossing]]
 scheme = "qualified"

@@ -1605,6 +1605,15 @@ module dmap_tb;
     core_wait(3);
     reset_core(1'b1);
     core_wait(12);
+
+    // A reset of one cycle in test mode discards the same words and LLRs
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      core_wait(30 + pulse);
+      reset_core(1'b0);
+      core_wait(1);
+      reset_core(1'b1);
+    end
+    core_wait(30);
     test_mode_level = 1'b0;
     core_wait(40);
 
