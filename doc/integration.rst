@@ -443,7 +443,8 @@ with the macro's and the LEF's pins with the netlist's ports
 wrapper, with its ``_min`` companion read by ``read_liberty -min``, and the
 netlist with its SPEF under the same constraints, which name the ports
 alone (each clock at its port, every data port at 0 against its clock, 5 fF
-on every output, the design's false hold path from ``ring_rst_n``, no
+on every output, a hold exception on every path from ``ring_rst_n``, whose
+hold paths in ``func`` are all false or blocked by ``test_mode``, no
 derate), and compares the worst setup and hold slack of every data port
 (``scripts/handoff_timing.tcl``, ``scripts/handoff_compare.py``). A model
 that reads a port's slack more than 5 ps higher than the netlist fails the
@@ -456,8 +457,8 @@ and FF every data port's setup agrees within 1.12 ps, and its hold reads
 is pessimistic in setup (by 497.3 ps at ``ring_rst_n`` and 164.6 ps at
 ``rst_n`` at SS). The views carry no derate: the chip's derates apply to them
 as to any cell. ``ring_rst_n`` has no removal arc, because the design's
-constraints declare its hold false; the chip must treat it as asynchronous
-(section 6.2).
+``func`` constraints declare its hold false at the synchronizer; the chip
+must treat it as asynchronous (section 6.2).
 
 11. Open and unchecked items
 ============================

@@ -104,9 +104,11 @@ foreach port $held {
 set_load 5 [all_outputs]
 
 # ring_rst_n is the ring's asynchronous reset, synchronized on ring_clk. The
-# design's constraints declare its hold false (Hold is meaningless for an
-# asynchronous input that is synchronized), so the view, written from them,
-# has no removal arc for it; both roles take the same exception.
+# design's func constraints declare its hold false at the synchronizer's
+# clear pins and through their clear arcs, and with test_mode at 0 the
+# bypass gate blocks its path to the third flop, so the view, written from
+# them, has no removal or hold arc for it; both roles take the same
+# exception.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 set data_ports {}

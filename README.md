@@ -191,7 +191,7 @@ that name R12 or earlier have not been measured again since.
 | Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths (R07); ring registers' FF hold +26.4 ps routed | R07, R12 |
 | SRAM clock advance at FF (DR-07) | at least 60 ps | 67 to 145 ps routed, SRAM input hold +37.9 ps | R12 |
 | Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
-| Channels between tiles | at most 10 um | 9.98 um | R04 |
+| Channels between tiles | at most 10 um | 1.868 um: tiles 48.1 um wide at a 49.968 um pitch | floorplan of the specification, section 7.1 (`flow/dmap_top/floorplan.tcl`); `scripts/check_floorplan.py --final` holds it to the limit |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
 | Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top level after its ECO RVT 89.1%, SLVT 0.4% (all cells of the top level) | R22, `scripts/vt_mix.py` |
 | TT leakage before and after the Vt ECOs | does not rise | tile 1.638 to 1.083 uW (-33.9%), top cells 19.277 to 14.869 uW (-22.9%), block 2,094.8 to 2,085.9 uW (-0.4%, SRAM estimate) | R22, `scripts/leakage_record.py` |
