@@ -435,6 +435,18 @@ if {![info exists eco_mend_passes]} {
   set eco_mend_passes 4
 }
 
+# The shift pass may take more passes. With test_mode high, ring_rst_n
+# reaches the third ring reset flop through the bypass gate, a path that
+# shift times for hold against a zero input delay and the flow's func
+# setting blocks. On the top's clock tree database of the build of commit
+# cc8c97d it read -362.7 ps at FF (ring_clk at that flop 273.6 ps, hold
+# uncertainty 150 ps, 71.2 ps of data path), and an HB4 gives 40.9 ps
+# there, so it needs about nine cells in one chain, which four passes a
+# round would spread over three rounds.
+if {![info exists eco_shift_mend_passes]} {
+  set eco_shift_mend_passes 12
+}
+
 # Port paths are mended to a margin of their own. The SDC sets the port
 # budgets against the register nearest the clock's mean arrival, chosen when
 # it is read: sign-off reads one corner a session and picks the register
@@ -906,7 +918,10 @@ if {[llength $eco_shift_ports]} {
   # shift misses get delay cells only, guarded in both settings
   shift_ports_to 1
   set mend_guard_cases {0 1}
+  set func_mend_passes $eco_mend_passes
+  set eco_mend_passes $eco_shift_mend_passes
   puts "eco: [mend_hold] delay cells for the last hold misses in the shift mode"
+  set eco_mend_passes $func_mend_passes
   set mend_guard_cases {}
   shift_ports_to 0
 }
