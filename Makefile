@@ -4,7 +4,7 @@
 
 # Each block's runs repeat exactly only at a fixed thread count
 threads_dmap_tile := 4
-threads_dmap_top  := 12
+threads_dmap_top  := 14
 FLOW_SDC    ?=
 SHELL       := /bin/bash
 MAKEFLAGS   += --no-print-directory

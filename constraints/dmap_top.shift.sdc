@@ -89,13 +89,14 @@ set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # ----------------------------------------------------------------------------
-# Asynchronous ring reset
+# Ring reset
 # ----------------------------------------------------------------------------
 
-# ring_rst_n has no budget outside. The zero input delay only names its clock, and the bound below replaces the recovery check on its wire to the synchronizer.
-set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-# ring_rst_n is synchronized on ring_clk, so its wire to the synchronizer is bounded by one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n]
+# With test_mode high, ring_rst_n reaches the third ring reset flop through
+# the bypass gate and is sampled on ring_clk, so it has the budget of the
+# ring's other inputs, as rst_n has the core's.
+set_input_delay {*}$ring_outside -max 5000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 # ring_rst_n clears the synchronizer's first two flops asynchronously to
 # ring_clk: their removal checks, and the paths that an assertion starts
 # through their clear arcs, have no hold requirement, and a release that

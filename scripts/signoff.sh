@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The tile's runs share the machine with the top build (12 threads); the
+# The tile's runs share the machine with the top build (14 threads); the
 # top's two runs share it with each other and the project checks, at 6
 # threads each on the 15 cores of the build machine. The top's DRC is most
 # of its run.

@@ -437,12 +437,11 @@ if {![info exists eco_mend_passes]} {
 
 # The shift pass may take more passes. With test_mode high, ring_rst_n
 # reaches the third ring reset flop through the bypass gate, a path that
-# shift times for hold against a zero input delay and the flow's func
-# setting blocks. On the top's clock tree database of the build of commit
-# cc8c97d it read -362.7 ps at FF (ring_clk at that flop 273.6 ps, hold
-# uncertainty 150 ps, 71.2 ps of data path), and an HB4 gives 40.9 ps
-# there, so it needs about nine cells in one chain, which four passes a
-# round would spread over three rounds.
+# only the shift setting times, with 150 ps of hold uncertainty on
+# ring_clk. On the routed top of the build of commit cc8c97d it read
+# -137.8 ps at FF on placement parasitics with the constraints' ring
+# reference, and an HB4 gives 40.9 ps there, so it can need more cells in
+# one chain than four passes give.
 if {![info exists eco_shift_mend_passes]} {
   set eco_shift_mend_passes 12
 }
