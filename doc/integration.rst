@@ -234,16 +234,20 @@ section 7.1).
 6.2 Ring reset
 --------------
 
-``ring_rst_n`` is asynchronous and has no budget outside the block. It is
-synchronized on ``ring_clk`` by its own ``dmap_reset_sync``. The constraints
-of both modes give it a zero input delay on ``ring_clk`` only to name its
-clock and bound its wire to the synchronizer by 941 ps with clock latency
-ignored. They remove its hold checks at the clear pins of the synchronizer's
-first two flops and on the paths that an assertion starts through their
-clear arcs, since it is asynchronous to ``ring_clk`` there. With
-``test_mode`` high the pin reaches the third flop through the bypass gate,
-a path synchronous to ``ring_clk``: ``shift`` times its hold against the
-zero input delay, and the repair stage's shift pass mends it with delay
+``ring_rst_n`` is asynchronous in ``func`` and has no budget outside the
+block there. It is synchronized on ``ring_clk`` by its own
+``dmap_reset_sync``. The ``func`` constraints give it a zero input delay on
+``ring_clk`` against the reference register of the ring's inputs, only to
+name its clock, and bound its wire to the synchronizer by 941 ps with clock
+latency ignored. Both modes remove its hold checks at the clear pins of the
+synchronizer's first two flops and on the paths that an assertion starts
+through their clear arcs, since it is asynchronous to ``ring_clk`` there.
+With ``test_mode`` high the pin reaches the third flop through the bypass
+gate and is sampled on ``ring_clk`` like the ring's other inputs, so
+``shift`` gives it their budget (50% of the period, minimum 0 against the
+mean arrival) and times that path for setup and hold, as it does ``rst_n``
+into the core's third flop. The repair stage's shift pass, which reads the
+``func`` constraints with ``test_mode`` at 1, mends its hold with delay
 cells. With ``test_mode`` low the bypass gate blocks that path. After ``ring_rst_n`` rises, the first ring word accepted is
 the one sampled at the fifth ring edge with ``ring_rst_n`` high, or the
 sixth if the release falls in the synchronizer's recovery window
@@ -286,7 +290,8 @@ Ports                                  Dir   Clock      Budget       Limit
 ``ring_rst_n``                         in    none       none         941 ps inside
 ====================================== ===== ========== ============ =============
 
-In ``shift`` every budget is 50% of the 10 ns period. Sign-off times every
+In ``shift`` every budget is 50% of the 10 ns period, ``ring_rst_n``'s
+included, against ``ring_clk`` (section 6.2). Sign-off times every
 port with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each
 output, in both modes.
 

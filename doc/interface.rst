@@ -63,7 +63,8 @@ pin-order file ``flow/dmap_top/pin_order.csv`` gives them.
 
 ``rst_n`` must be asserted and released synchronously to ``clk`` within its
 470 ps budget, so that every slice of the DSP leaves reset on the same edge.
-``ring_rst_n`` is asynchronous. ``scan_en`` and ``test_mode`` must be 0 in
+``ring_rst_n`` is asynchronous, except with ``test_mode`` high, where it is
+sampled on ``ring_clk`` within 50% of the shift period. ``scan_en`` and ``test_mode`` must be 0 in
 functional operation. ``scan_out`` reads 0 until the scan chains are
 stitched in layout.
 
