@@ -116,12 +116,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Asynchronous ring reset
 # ----------------------------------------------------------------------------
 
-# ring_rst_n has no budget outside. The zero input delay names its clock, and the bound below replaces the recovery check on its wire to the synchronizer.
-# The delay takes the reference of the ring's inputs, as in the shift constraints, since the flow's shift pass times the test-mode bypass (below) with these constraints and test_mode at 1.
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-# ring_rst_n is synchronized on ring_clk, so its wire to the synchronizer's clear pins is bounded by one core period.
-# The paths that an assertion starts through their clear arcs are timed as ring_clk paths: the assertion is asynchronous, and the next flop takes it at the next edge or the one after.
-set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_ring_reset/stage_1*/RESETN u_ring_reset/stage_2*/RESETN}]
+# ring_rst_n has no budget outside. The zero input delay only names its clock, and the bound below replaces the recovery check on its wire to the synchronizer.
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# ring_rst_n is synchronized on ring_clk, so its wire to the synchronizer is bounded by one core period.
+set_max_delay 941 -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n clears the synchronizer's first two flops asynchronously to
 # ring_clk: their removal checks, and the paths that an assertion starts
 # through their clear arcs, have no hold requirement, and a release that

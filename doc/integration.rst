@@ -237,18 +237,19 @@ section 7.1).
 ``ring_rst_n`` is asynchronous in ``func`` and has no budget outside the
 block there. It is synchronized on ``ring_clk`` by its own
 ``dmap_reset_sync``. The ``func`` constraints give it a zero input delay on
-``ring_clk`` against the reference register of the ring's inputs, only to
-name its clock, and bound its wire to the synchronizer by 941 ps with clock
-latency ignored. Both modes remove its hold checks at the clear pins of the
-synchronizer's first two flops and on the paths that an assertion starts
-through their clear arcs, since it is asynchronous to ``ring_clk`` there.
-With ``test_mode`` high the pin reaches the third flop through the bypass
-gate and is sampled on ``ring_clk`` like the ring's other inputs, so
-``shift`` gives it their budget (50% of the period, minimum 0 against the
-mean arrival) and times that path for setup and hold, as it does ``rst_n``
-into the core's third flop. The repair stage's shift pass, which reads the
-``func`` constraints with ``test_mode`` at 1, mends its hold with delay
-cells. With ``test_mode`` low the bypass gate blocks that path. After ``ring_rst_n`` rises, the first ring word accepted is
+``ring_clk`` only to name its clock, and bound every path from it by 941 ps
+with clock latency ignored. Both modes remove its hold checks at the clear
+pins of the synchronizer's first two flops and on the paths that an
+assertion starts through their clear arcs, since it is asynchronous to
+``ring_clk`` there. With ``test_mode`` high the pin reaches the third flop
+through the bypass gate and is sampled on ``ring_clk`` like the ring's
+other inputs, so ``shift`` gives it their budget (50% of the period,
+minimum 0 against the mean arrival) and times that path for setup and
+hold, as it does ``rst_n`` into the core's third flop. With ``test_mode``
+low the bypass gate blocks that path. The repair stage's shift pass reads
+the ``func`` constraints with ``test_mode`` at 1, so it times that path
+against the ideal ``ring_clk`` edge, which asks for more delay than
+``shift`` does (README, open items). After ``ring_rst_n`` rises, the first ring word accepted is
 the one sampled at the fifth ring edge with ``ring_rst_n`` high, or the
 sixth if the release falls in the synchronizer's recovery window
 (interface specification, section 7.2).

@@ -65,6 +65,8 @@ R31   dmap_top     fb45be2    repair       +8.1       0              +0.9       
 R31a  dmap_top     (working)  repair rd 1                            +11.6                                r31_release_1_1
 R32   dmap_tile    2ee83a1    sign-off     +94.8      0              +13.0      0      0      841.7        r32_release_1_1
 R32   dmap_top     2ee83a1    sign-off     +22.8      0              +5.3       0             4,749.1      r32_release_1_1
+R33   dmap_tile    2e5640d    sign-off     +94.8      0              +13.0      0      0      841.7        r33_release_1_1
+R33   dmap_top     (mixed)    sign-off     +2.4       0              +4.9       0             4,770.5      r33_release_1_1
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 R30's top hold figure is the sign-off's ``hold_slack_ns``, which is the
@@ -72,7 +74,10 @@ removal of ``rst_n`` at the first reset synchronizer flop at FF. R31's top
 row gives the flow's figures after the repair stage, and R31a's hold is
 the second synchronizer flop's removal at FF after round 1's delay cells,
 before that round's route. R32's top row gives its record run's figures
-(every check but DRC and mutants; the DRC column stays empty).
+(every check but DRC and mutants; the DRC column stays empty). R33's top
+row gives its record run's figures. That top is a mixed build, with the
+clock tree and route stages from commit 215cb66's constraints and the
+repair stage from commit 2e5640d's.
 
 Runs marked "(working)" were made on the working tree before the commit that
 holds their change, and R10 and R13 were made on scratch copies with one

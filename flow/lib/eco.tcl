@@ -438,10 +438,9 @@ if {![info exists eco_mend_passes]} {
 # The shift pass may take more passes. With test_mode high, ring_rst_n
 # reaches the third ring reset flop through the bypass gate, a path that
 # only the shift setting times, with 150 ps of hold uncertainty on
-# ring_clk. On the routed top of the build of commit cc8c97d it read
-# -137.8 ps at FF on placement parasitics with the constraints' ring
-# reference, and an HB4 gives 40.9 ps there, so it can need more cells in
-# one chain than four passes give.
+# ring_clk. In run R33's repair stage it read -164.0 ps at FF, and an HB4
+# gives 35 to 41 ps there: round 1 put five HB4 in one chain on it, more
+# than four passes give.
 if {![info exists eco_shift_mend_passes]} {
   set eco_shift_mend_passes 12
 }

@@ -16,137 +16,121 @@ south pins in red. The routed tile is in `runs/r05_tile_routed.png`.
 
 ## Status
 
-The signed-off release is 1.0 (commit 74abbcb, see Releases below). Run
-R22 made it with `make signoff` in a fresh clone with an empty build
-folder (`runs/r22_clean_signoff.rst`): **`SIGNOFF PASS`** on `dmap_tile`
-(28 checks), `dmap_top` (30 checks, setup +33.7 ps at SS, hold +1.7 ps at
-FF in both modes), `dmap_tile_vt` (29) and `dmap_top_vt` (31, setup
-+12.9 ps, hold +1.9 ps), every project check passing, and `signoff run
---release` passing on all four configurations. A rebuild of that commit
-on another machine (runs R25 and R26) passed all 27 steps of `make signoff` and gave the same top figures: 29,888
-placed cells, 134.25 mW, setup +33.7 ps and hold +1.7 ps. Every figure
-that rests on the SRAM's typical-only model is an estimate.
+The signed-off release is 1.0 (commit 74abbcb, see Releases below), made
+by run R22 with `make signoff` in a fresh clone with an empty build folder
+(`runs/r22_clean_signoff.rst`): `SIGNOFF PASS` on all four configurations
+with `--release`, and every project check passing. Every figure that rests
+on the SRAM's typical-only model is an estimate.
 
-The branch `main` now carries the work of release 1.1, which is **not
-signed off**:
+Since release 1.0, `main` has changed as follows:
 
-* The tile rebuilds byte for byte (R23, and again in R29 and R30), and its
-  timing views read no tile pin better than flat timing in hold at FF, nor
-  more than 0.9 ps better in setup at SS, on release 1.0's top (R24).
-* The power and area of each level are split by cell class from the
-  sign-off's own power (R25, `scripts/power_breakdown.py`). In release
-  1.0 the top's own cells take 19.12 mW of the block's 134.25 mW, 8.27 mW
-  of it in the clock tree.
-* The worst path of each class and the hold of every scan hop in `shift`
-  are reported (R26).
-* The top's clock tree no longer waits for the tile row, and the core
-  chains are stitched again by clock leaf after the tree (R27, attempt 1
-  on the recovery targets). The tree builder inserts no dummy loads and
-  uses BUFx4 leaf and balance buffers, and hold is repaired to 5 ps at the
-  clock tree stage (R28, attempts 2 and 3). Long `ring_clk` leaves are
-  split at the clock tree stage (R29c).
+* Core reset (commit cc8c97d): the label port and the packer stay in
+  reset while `rst` or `tile_reset`, a register copy of the tiles' own
+  reset register, is high. A core reset of one cycle in test mode then
+  lets no label or LLR of a word accepted before it out (interface
+  specification, section 7.1). The locked testbench's `core_reset` run
+  gives six such resets in full-rate traffic.
+* `ring_rst_n`: its hold is false only at the ring reset synchronizer's
+  two clear pins and through their clear arcs. In `shift` it has the ring
+  inputs' budget, so the test-mode bypass to the third flop is timed for
+  setup and hold, and the repair stage's shift pass mends it (up to 12
+  passes a round). In `func` it keeps its zero input delay against the
+  ideal edge and the 941 ps bound on every path from it (integration
+  notes, section 6.2).
+* `rst_n`: the path through the first reset synchronizer flop's clear arc
+  to the second flop's D is false (commit 2ee83a1; argument in the
+  integration notes, section 6.1).
+* Top clock tree (runs R27 to R29): the tiles and SRAMs are taken off the
+  tree builder's net and tapped early, the tree builder inserts no dummy
+  loads and uses BUFx4 leaf and balance buffers, hold is repaired to 5 ps
+  at the clock tree stage, long `ring_clk` leaves are split, and the core
+  chains are stitched again by clock leaf after the tree.
+* Repair stage: each round runs in an openroad session of its own, reads
+  the constraints again after each SPEF, and its delay cell guard reads
+  only the paths that the cell slows (commit f7fe148).
 * Both Vt ECOs move only the cells that their configuration's `[frozen]`
-  exceptions name, and read that list from the configuration.
-* The repair stage runs each round in an openroad session of its own, and
-  reads the constraints again after each SPEF so that its port budgets
-  use the sign-off's reference register (commit 897702f). The SRAM chain
-  keeps no buffer without a load.
+  exceptions name.
+* Reports: the tile's views with slew tables (R24), the power and area of
+  each level by cell class (R25), the worst path of each class and the
+  hold of every scan hop in `shift` (R26).
+* `make signoff RELEASE=1`; the top's flow runs at 14 threads.
 
-The recovery targets of release 1.1, after three attempts (figures at the
-routed top; R27's trial used release 1.0's tile views, R29 and R30 the
-views of R24):
+Run R33 (`runs/r33_release_1_1.rst`) built these changes and is **not
+signed off**. Its tile rebuilt byte for byte and passed `--release` as
+`dmap_tile` and `dmap_tile_vt`. Its top is a mixed build: the clock tree
+and route stages ran with commit 215cb66's constraints, and the repair stage
+with commit 2e5640d's. Its repair stage took two rounds and ended at setup
++5.3 ps at SS, and hold +4.9 ps at FF in `func` and `shift`, with no slew
+miss. The top's `--record` run passed 24 checks, `slack` among them (setup
++2.4 ps, hold +4.9 ps), and failed three:
 
-| Target | Limit | R22 (1.0) | Best of the attempts | R30 | Result |
+* `sdc` and `constrained`, on the `func` form of `ring_rst_n` that commit
+  2e5640d had. The committed constraints have the form that passes both,
+  tried on R33's database (`sdc`, `constrained` and `exceptions` pass).
+* `clocks`: port skew at SS 50.1 ps against 47.05 ps, at
+  `u_packer/g_position[0].u_gearbox/held[14]`; 2 of 1,039 port registers
+  are over.
+
+Flat timing failed `func` setup at SS by 10.8 ps, on `rst_n` through the
+second core reset flop's clear arc to the third flop. That path passes the
+HB2 that round 1 put on the second flop's clear pin. The shift hold of the
+test-mode bypass passed flat (+11.4 ps at FF). The top's Vt ECO refused
+the top, which breaks setup at SS by 1.7 ps against the tile's Vt views.
+So `dmap_top_vt`, the hand-off views and their checks were not made.
+
+The recovery targets of release 1.1 (figures at the routed top):
+
+| Target | Limit | R22 (1.0) | Best before R33 | R33 | Result |
 |---|---|---|---|---|---|
-| Hold buffers (`hold*` at the top) | at most 1,991 | 3,982 | 2,002 (R27 trial) | 2,114 | missed |
-| Placed cells of the top | at most 26,900 | 29,888 | 26,569 (R29 build B) | 26,683 | met |
-| Top's own power on the workload at TT | at most 16.25 mW | 19.12 mW | 16.075 mW (R30) | 16.075 mW | met |
-
-The hold target is missed by 123 buffers in R30. By cause at FF on R30's
-final top (`scripts/hold_causes.tcl`, which also counts the hierarchical
-`hold*` and the repair stage's `mend_hold` cells, 2,454 in all), 1,387 sit
-on register-to-register paths among the top's own registers whose clock
-arrivals differ by more than their data delay at FF, 396 on port inputs,
-375 on scan hops and 270 on the ring's paths: the tree that balances less
-(attempts 2 and 3) takes out balance buffers, and part of what they did
-returns as hold buffers after routing. No fourth attempt was made.
+| Hold buffers (`hold*` at the top) | at most 1,991 | 3,982 | 2,002 (R27 trial) | not read | missed in every build so far (R32: 2,109) |
+| Placed cells of the top | at most 26,900 | 29,888 | 26,569 (R29 build B) | not read | met in R30 (26,683) |
+| Top's own power on the workload at TT | at most 16.25 mW | 19.12 mW | 16.075 mW (R30) | not read (block 131.82 mW) | met in R30 |
 
 What is open or weak, each with its figure:
 
-* Release 1.1 is not signed off. Build B of R29 (commit 38daed7) failed
-  its sign-off on lockup net names (fixed in commit 6432e1b) and on the
-  clock slew at TT of one long `ring_clk` leaf, 92.6 ps against 60 ps
-  (fixed in commit 801878d). R30 (`runs/r30_release_1_1.rst`), `make
-  signoff` of commit 801878d, signed off the tile and its Vt ECO with
-  `--release`, and its top passed 28 sign-off checks, among them every
-  clock slew, but missed removal on `rst_n` into the first reset
-  synchronizer flop by 5.6 ps at FF: the flow picked the port budgets'
-  reference register before reading parasitics (fixed in commit 897702f,
-  design review RV5-7). Its `dmap_top_vt` run failed `frozen` on three
-  exception patterns that match no change (taken out in commit fb45be2).
-  R31 (`runs/r31_release_1_1.rst`), `make signoff` of commit fb45be2 in
-  a fresh clone, signed off the tile and its Vt ECO with `--release`; its
-  top passed 29 sign-off checks and failed only `record` (its figures
-  moved, which a `--record` run writes), its `dmap_top_vt` run failed
-  `frozen` on `hold*` (taken out in commit 03f4142), and its flat timing
-  failed func setup at SS by 7.5 ps on a false path from `rst_n` through
-  the first synchronizer flop's clear arc to the second flop's D pin
-  (removed by an exception in commit 2ee83a1, design review RV5-8).
-  R32 (`runs/r32_release_1_1.rst`) is `make signoff RELEASE=1` of commit
-  2ee83a1 in a fresh clone: the tile and `dmap_tile_vt` passed their
-  `--release` runs, the top's record run passed its 27 checks (all but
-  `drc` and `mutants`; setup +22.8 ps at SS, hold +5.3 ps at FF, 131.36 mW),
-  and flat timing passed in both modes at SS and FF (func setup +10.5 ps,
-  hold +5.3 ps). The top's release runs and the last project checks had
-  not ended when this was written. Release 1.0 stays the signed-off
-  release.
-* The repair stage's delay cell guard read every path through a load
-  pin's net driver, and so left the second reset synchronizer flop's
-  clear pin without a cell in R31 (-0.9 ps, then +1.7 ps of removal after
-  the round's clock changes). Commit f7fe148 reads only the paths that the
-  cell slows; in trial R31a and in R32's round 1 the pin gets an HB1.
+* Release 1.1 is not signed off (R33 above). A build from an empty
+  folder of the current commit has not been run. It needs the clock port
+  skew fixed (R33: +50.1 ps at SS at a packer gearbox register; R32:
+  +40.6 ps) and the `rst_n` path through the second core reset flop's clear
+  arc fixed (R33 flat: -10.8 ps). It also needs enough setup for the top's
+  Vt ECO (R33: -1.7 ps against the tile's Vt views, with the repair stage's
+  5 ps setup margin).
+* The repair stage's shift pass reads the `func` constraints with
+  `test_mode` at 1. It therefore times the `ring_rst_n` bypass against the
+  ideal `ring_clk` edge, while `shift` times it against the mean arrival
+  (R33's first build: -437.3 ps of shift hold at the stage's start). A build
+  of the current constraints may put more delay cells on that path than
+  `shift` needs, or end its repair stage with its own shift hold unmet.
+  This has not been run.
+* On R33's top, flat timing reads -10.8 ps at SS on `rst_n` through the
+  second core reset flop's clear arc. That path passes the HB2 that round 1
+  put on the flop's clear pin, where the round read 91.3 ps of setup. The
+  sign-off's `slack` check passed with its own reference register for
+  `rst_n` (worst setup +2.4 ps). Why the two readings differ on this path
+  was not read.
 * Each of the top's repair rounds routes every net again from its guides
   (`eco_reroute_all` in `flow/dmap_top/clock.tcl`, since in R19 the router
-  stopped on pins without an access point on nets that kept their wires),
-  about 50 minutes at 12 threads, so a round that only mends a few slew
-  misses costs as much as the first: R32's round 2 ended with setup +24.1 ps and
-  hold +5.2 ps but three ring scan paths at 328.9 to 330.5 ps of slew at
-  SS against 320 ps, and so ran a third round.
+  stopped on pins without an access point on nets that kept their wires):
+  58 and 57 minutes at 14 threads in R33.
 * The `[frozen]` exceptions of `dmap_top_vt` must each match a cell that
-  the Vt ECO changes. In R30 `hold*` matched two changed cells and in R31
-  none, so R31's `dmap_top_vt` run failed `frozen` on that name alone;
-  `hold*` is now out of the list, so the ECO leaves
-  hold buffers as they are. The other names each matched many changes in
-  R30, but a build whose ECO moves none under one of them fails the same
-  way.
-* Port registers of `clk` lie from -34.7 to +43.7 ps of the mean at SS on
-  R30's final top (-18.2 to +25.2 ps at FF), against the specification's
-  30 ps. On R32's final top the data port registers lie from -20.1 to
-  +28.4 ps at SS, but the registers of all ports reach +40.6 ps (a packer
-  gearbox register). Four groups behind the `u_label_port` column gates have no
-  balance buffer that the repair stage can remove, and round 1's clock
-  driver copies add delay to others.
-* The tiles' clock pins lie from 209.5 to 256.1 ps at SS on R30's final
-  top, 46.6 ps apart against release 1.0's 26 ps (R32: 209.2 to 259.4 ps). The leaf balancing pads
-  each tile to within 10 ps below the target on placement parasitics
-  through up to five balance buffers, from taps 32 to 98 um away, and
-  routing and the repair stage move the pins apart (R30 routed, before
-  the repair stage: 29.9 ps).
+  the Vt ECO changes. A build whose ECO moves none under one of the names
+  fails `frozen` on that name alone, as R31 did on `hold*` (since removed).
+* Port registers of `clk` lie up to +44.7 ps from the mean at SS on R33's
+  top for the data ports (at `u_label_port/label_data[33]`), and up to
+  +50.1 ps for all ports, against the specification's 30 ps. Four groups
+  behind the `u_label_port` column gates have no balance buffer that the
+  repair stage can remove, and round 1's clock driver copies add delay to
+  others.
+* The tiles' clock pins lie from 235.7 to 263.3 ps at SS on R33's top,
+  27.6 ps apart, against release 1.0's 26 ps (R32: 50.2 ps). The leaf
+  balancing pads each tile through up to five balance buffers, and routing
+  and the repair stage move the pins apart.
 * The router of this machine's OpenROAD can crash when one session runs
-  several repair rounds. In R27's trial the session stopped at the start
-  of its second round, after the port-skew trim had destroyed the nets of
-  22 removed buffers:
-
-      eco: 22 balance buffers removed ahead of late port registers
-      Signal 11 received
-       2# odb::dbNet::getNonDefaultRule() in /usr/local/bin/openroad.bin
-       3# grt::GlobalRouter::computeTrackConsumption(...)
-       7# grt::GlobalRouter::startIncremental() in /usr/local/bin/openroad.bin
-
-  This is a fault of the router, which the flow works round by
-  restarting: `flow/lib/eco.sh` runs each repair round in an openroad
-  session of its own, from the previous round's database and SPEF. The
-  design and the rounds' edits are unchanged by it.
+  several repair rounds (R27's trial: signal 11 in
+  `grt::GlobalRouter::startIncremental` after the port-skew trim had
+  destroyed 22 buffers' nets). `flow/lib/eco.sh` therefore runs each
+  round in a session of its own, from the previous round's database and
+  SPEF.
 * Hold margins are thin: +1.7 ps at FF in both modes at the top in
   release 1.0 (sign-off and flat timing), with the repair stage's 5 ps
   hold margin inside the band and 12 ps on port paths.
@@ -160,7 +144,8 @@ What is open or weak, each with its figure:
   (worst +1.7 ps at FF, run R26).
 
 The table below gives release 1.0's figures (R22) unless a row names
-another run; it has not been measured again on a release 1.1 build. Rows
+another run; it has not been measured again on a signed-off release 1.1
+build. Rows
 that name R12 or earlier have not been measured again since.
 
 | Target | Specification | Measured | Source |
@@ -271,9 +256,10 @@ minutes: the tile's build 23 minutes, the top's 4 hours 4 minutes at 8
 threads (detailed route 65 minutes, each repair round about 75 minutes in
 a session of its own, since each round's detailed route starts again from
 the guides), and the sign-off runs and checks after it 2 hours 6
-minutes, in the order before commit fb45be2. The top's flow now runs at 12
-threads (commit 2ee83a1), since the detailed routes are most of its time
-and nothing else runs beside them. It runs outside CI; its logs are in
+minutes, in the order before commit fb45be2. The top's flow now runs at 14
+threads, since the detailed routes are most of its time and nothing else
+runs beside them: in R33 its floorplan to detailed route took 64 minutes
+and each repair round 57 to 58 minutes. It runs outside CI; its logs are in
 `build/signoff_checks/`.
 
     make signoff RELEASE=1
@@ -332,7 +318,7 @@ Vt ECO into `build/dmap_top_vt/`), `make signoff-top-vt`,
 path class at SS and FF, the tiles timed by their views) and
 `make shift-hold` (hold at FF in shift of every hop of every scan chain,
 flat), both also as `-tile` targets. Each block runs at a fixed thread
-count (tile 4, top 8). Two builds of the tile at that count are
+count (tile 4, top 14). Two builds of the tile at that count are
 byte-identical (R23), as `openroad -python -exit scripts/repeat_check.py
 FIRST SECOND` shows on two tile build folders. `build/` may be a link to a
 cache folder, and every result is rebuilt from committed files.
