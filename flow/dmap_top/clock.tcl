@@ -55,9 +55,13 @@ set split_route      1
 # A round that copies clock drivers is followed by another; otherwise
 # another round follows while setup, hold, shift hold or slew miss, up to
 # eco_rounds rounds, each in a session of its own.
+# The setup margin leaves room for the top's Vt ECO, which starts only from
+# 10 ps of setup at SS read with the tile's Vt views (eco/vt_top.tcl): R33's
+# repair stage ended at +5.3 ps with the tile's views, and the Vt ECO read
+# -1.7 ps on the same top with the tile's Vt views.
 set eco_rounds       3
 set eco_reroute_all  1
-set eco_setup_margin 5
+set eco_setup_margin 20
 set eco_hold_margin  5
 
 # Global routing may fill only part of each layer's tracks. R15's router,
