@@ -249,6 +249,8 @@ current commit must pass. Before that build, three things need fixing:
 * the port skew at the packer's gearbox registers and the label port;
 * the flat setup on ``rst_n`` through the core reset synchronizer's clear
   arc;
-* enough setup margin at the top for its Vt ECO.
+* enough setup margin at the top for its Vt ECO, which starts only from
+  10 ps at SS with the tile's Vt views. Commit 28ca85b raises the repair
+  stage's setup margin from 5 to 20 ps for that.
 
 Release 1.0 stays the signed-off release.

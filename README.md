@@ -93,8 +93,10 @@ What is open or weak, each with its figure:
   skew fixed (R33: +50.1 ps at SS at a packer gearbox register; R32:
   +40.6 ps) and the `rst_n` path through the second core reset flop's clear
   arc fixed (R33 flat: -10.8 ps). It also needs enough setup for the top's
-  Vt ECO (R33: -1.7 ps against the tile's Vt views, with the repair stage's
-  5 ps setup margin).
+  Vt ECO, which starts only from 10 ps at SS with the tile's Vt views
+  (R33: -1.7 ps with them, and +5.3 ps in the flow with the repair stage's
+  5 ps setup margin). That margin is now 20 ps (commit 28ca85b), which
+  no finished build has used.
 * The repair stage's shift pass reads the `func` constraints with
   `test_mode` at 1. It therefore times the `ring_rst_n` bypass against the
   ideal `ring_clk` edge, while `shift` times it against the mean arrival
