@@ -230,7 +230,17 @@ Clock cells without a load          0              0                met
 =================================== ============== ================ ========
 
 The latest data port register is ``u_label_port/label_data[33]``, and the
-latest of all is ``u_packer/g_position[0].u_gearbox/held[14]``. The top's
+latest of all is ``u_packer/g_position[0].u_gearbox/held[14]``. The repair
+stage's port-skew trim read, at SS:
+
+.. code-block:: text
+
+   round 1 start: clk mean 386.7 ps, latest port register +34.4 ps; ring_clk mean 400.5 ps, +25.4 ps; 24 balance buffers removed
+   round 2 start: clk mean 392.9 ps, latest port register +44.9 ps; ring_clk mean 373.6 ps, +68.7 ps; 33 balance buffers removed
+
+Round 1's 58 clock driver copies and its route moved port registers late,
+and round 2's route left them where the sign-off read them. The stage's end
+test reads setup, hold, shift hold, slew and clock slew, not port skew. The top's
 clock tree at SS (``make clock-picture``):
 
 .. image:: r33_top_clock_tree.png

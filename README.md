@@ -119,10 +119,12 @@ What is open or weak, each with its figure:
   fails `frozen` on that name alone, as R31 did on `hold*` (since removed).
 * Port registers of `clk` lie up to +44.7 ps from the mean at SS on R33's
   top for the data ports (at `u_label_port/label_data[33]`), and up to
-  +50.1 ps for all ports, against the specification's 30 ps. Four groups
-  behind the `u_label_port` column gates have no balance buffer that the
-  repair stage can remove, and round 1's clock driver copies add delay to
-  others.
+  +50.1 ps for all ports, against the specification's 30 ps. The repair
+  stage trims balance buffers at the start of each round, but its end test
+  does not read port skew. In R33, round 1's clock driver copies and route
+  took the latest `clk` port register from +34.4 to +44.9 ps, and the latest
+  `ring_clk` one from +25.4 to +68.7 ps. Round 2's route then left the
+  skew that the sign-off read.
 * The tiles' clock pins lie from 235.7 to 263.3 ps at SS on R33's top,
   27.6 ps apart, against release 1.0's 26 ps (R32: 50.2 ps). The leaf
   balancing pads each tile through up to five balance buffers, and routing
