@@ -57,8 +57,9 @@ repair stage's first round began at:
 
    eco: setup 57.4 ps, hold -25.1 ps, shift hold -437.3 ps, 29 slew violations, 42 clock nets over 55 ps
 
-An HB4 gives 40.9 ps at FF on that path and 87 to 106 ps at SS, so the
-delay that hold at FF needs against the ideal edge exceeds what the 941 ps
+The worst shift hold there is not broken down by endpoint in the log. An
+HB4 gives 40.9 ps at FF on the bypass and 87 to 106 ps at SS, so the delay
+that its hold at FF needs against the ideal edge exceeds what the 941 ps
 bound leaves at SS: the path could not be met under those constraints,
 and the build was stopped in round 1. Commit 215cb66 gives ``ring_rst_n``
 the ring inputs' budget in ``shift`` (50% of the period, minimum 0 against

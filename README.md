@@ -100,7 +100,7 @@ What is open or weak, each with its figure:
 * The repair stage's shift pass reads the `func` constraints with
   `test_mode` at 1. It therefore times the `ring_rst_n` bypass against the
   ideal `ring_clk` edge, while `shift` times it against the mean arrival
-  (R33's first build: -437.3 ps of shift hold at the stage's start). A build
+  (-362.7 ps at FF against the ideal edge on the clock tree database of R33's first build). A build
   of the current constraints may put more delay cells on that path than
   `shift` needs, or end its repair stage with its own shift hold unmet.
   This has not been run.
