@@ -39,6 +39,12 @@ load_corners $closed/6_final.odb 1
 foreach corner {slow fast} {
   read_spef -corner $corner $closed/6_final.spef
 }
+# The port budgets are set against the register nearest the clock's mean
+# arrival, picked when the constraints are read: read again after the SPEF,
+# as the repair stage and the sign-off read them. Read before it, they gave
+# R33's closed top -1.7 ps of setup at SS on a port path with the tile's Vt
+# views, and the ECO refused the top; read after it, +5.3 ps.
+budgets_on_parasitics
 check_tile_views
 
 # ============================================================================

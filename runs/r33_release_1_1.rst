@@ -195,7 +195,15 @@ The top's Vt ECO refused the closed top:
    Error: vt_top.tcl, 225 the closed top already breaks setup at slow (-1.7 ps), so it is not closed for this ECO
 
 so ``dmap_top_vt``, its sign-off, the hand-off views and their checks were
-not made.
+not made. The ECO had read the constraints before the SPEF, so its port
+budgets were set against a reference register picked without wires. Read
+again after the SPEF, as the repair stage and the sign-off do, the same
+top reads +5.3 ps with the tile's Vt views. The ECO now does that, and on
+R33's top it then stops at its own 10 ps start margin:
+
+.. code-block:: text
+
+   Error: vt_top.tcl, 231 the closed top already breaks setup at slow (5.3 ps), so it is not closed for this ECO
 
 Project checks
 --------------

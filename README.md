@@ -75,8 +75,10 @@ Flat timing failed `func` setup at SS by 10.8 ps, on `rst_n` through the
 second core reset flop's clear arc to the third flop. That path passes the
 HB2 that round 1 put on the second flop's clear pin. The shift hold of the
 test-mode bypass passed flat (+11.4 ps at FF). The top's Vt ECO refused
-the top, which breaks setup at SS by 1.7 ps against the tile's Vt views.
-So `dmap_top_vt`, the hand-off views and their checks were not made.
+the top, reading -1.7 ps of setup at SS with the tile's Vt views (port
+budgets set before the SPEF; +5.3 ps with them set after it, still under
+the ECO's 10 ps start margin). So `dmap_top_vt`, the hand-off views and
+their checks were not made.
 
 The recovery targets of release 1.1 (figures at the routed top):
 
@@ -93,10 +95,13 @@ What is open or weak, each with its figure:
   skew fixed (R33: +50.1 ps at SS at a packer gearbox register; R32:
   +40.6 ps) and the `rst_n` path through the second core reset flop's clear
   arc fixed (R33 flat: -10.8 ps). It also needs enough setup for the top's
-  Vt ECO, which starts only from 10 ps at SS with the tile's Vt views
-  (R33: -1.7 ps with them, and +5.3 ps in the flow with the repair stage's
-  5 ps setup margin). That margin is now 20 ps (commit 28ca85b), which
-  no finished build has used.
+  Vt ECO, which starts only from 10 ps at SS with the tile's Vt views. On
+  R33 the ECO read -1.7 ps, since it set the port budgets before reading
+  the SPEF; it now reads them again after the SPEF (commit after
+  d937e26), which gives +5.3 ps, still short of the 10 ps. The repair
+  stage's setup margin is now 20 ps in place of 5 (commit 28ca85b), which
+  no finished build has used. The tile's Vt ECO also sets its budgets
+  before the SPEF; its tile starts from +94.8 ps and was left unchanged.
 * The repair stage's shift pass reads the `func` constraints with
   `test_mode` at 1. It therefore times the `ring_rst_n` bypass against the
   ideal `ring_clk` edge, while `shift` times it against the mean arrival
