@@ -97,8 +97,8 @@ What is open or weak, each with its figure:
   arc fixed (R33 flat: -10.8 ps). It also needs enough setup for the top's
   Vt ECO, which starts only from 10 ps at SS with the tile's Vt views. On
   R33 the ECO read -1.7 ps, since it set the port budgets before reading
-  the SPEF; it now reads them again after the SPEF (commit after
-  d937e26), which gives +5.3 ps, still short of the 10 ps. The repair
+  the SPEF; it now reads them again after the SPEF (commit e00e0df),
+  which gives +5.3 ps, still short of the 10 ps. The repair
   stage's setup margin is now 20 ps in place of 5 (commit 28ca85b), which
   no finished build has used. The tile's Vt ECO also sets its budgets
   before the SPEF; its tile starts from +94.8 ps and was left unchanged.
