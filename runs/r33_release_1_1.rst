@@ -224,7 +224,9 @@ arc to the third flop's D. It passes the HB2 (55.8 ps at SS) that round 1
 put on the second flop's clear pin, where the round read 91.3 ps of setup.
 The flat session takes ``rst_n``'s budget from the clock pin of
 ``u_label_port/label_valid`` (435.4 ps), and the third flop is clocked at
-373.6 ps. The sign-off's ``slack`` check passed with its own reference.
+373.6 ps. Ahead of the clear pin the path passes ``hold7841`` (an HB4,
+108.6 ps at SS) and ``hold7032`` on ``rst_n``'s input, from the clock tree
+stage's hold repair. The sign-off's ``slack`` check passed with its own reference.
 
 From ``scripts/clock_report.tcl`` at SS:
 
