@@ -261,6 +261,30 @@ the power breakdown, the path classes, shift hold of every hop, the ECO
 netlists' flat timing, the views and their checks, and the top's
 ``--release`` runs.
 
+A clean build of the current constraints (R33c)
+-----------------------------------------------
+
+At 15:31 UTC a build of commit 4021b13 (28ca85b from its clock tree stage
+on, with the repair stage's 20 ps setup margin) started in a fresh clone
+from R33's tile, to read what the repair stage does with the committed
+constraints. Its clock tree stage gave 1,983 hold buffers, the same number
+as the separate build of commit 2e5640d. Its detailed route took 2,845 s.
+Round 1 of its repair stage began at 16:38 with the first build's reading
+(setup +57.4 ps, hold -25.1 ps, shift hold -437.3 ps, 29 slew misses).
+Its shift pass times the bypass against the ideal ``ring_clk`` edge:
+
+.. code-block:: text
+
+   eco: u_ring_reset/stage_3$_DFF_P_/D, hold -389.2 ps, setup 500.9 ps, HB4xp67_ASAP7_75t_R as mend_hold_8 at u_ring_reset/stage_3$_DFF_P_/D
+   ...  (five more HB4 and two HB1)
+   eco: u_ring_reset/stage_3$_DFF_P_/D, hold -103.9 ps, keeps 17.1 ps of setup at most and gets no delay cell
+
+So the repair stage puts eight delay cells on the path, where ``shift``
+needed five HB4 in R33, and keeps reading it as a miss. The stage will
+then run all three rounds. ``repair_timing -setup`` found no setup
+violation at 20 ps in round 1. The build was still in round 1 when this
+record was written.
+
 Where this leaves release 1.1
 -----------------------------
 

@@ -104,11 +104,11 @@ What is open or weak, each with its figure:
   before the SPEF; its tile starts from +94.8 ps and was left unchanged.
 * The repair stage's shift pass reads the `func` constraints with
   `test_mode` at 1. It therefore times the `ring_rst_n` bypass against the
-  ideal `ring_clk` edge, while `shift` times it against the mean arrival
-  (-362.7 ps at FF against the ideal edge on the clock tree database of R33's first build). A build
-  of the current constraints may put more delay cells on that path than
-  `shift` needs, or end its repair stage with its own shift hold unmet.
-  This has not been run.
+  ideal `ring_clk` edge, while `shift` times it against the mean arrival.
+  In round 1 of R33c, a build of the current constraints, the stage read
+  -389.2 ps there. It put six HB4 and two HB1 on the path, where R33 needed
+  five HB4, and stopped at -103.9 ps in its own reading, so that build
+  will run all three rounds.
 * On R33's top, flat timing reads -10.8 ps at SS on `rst_n` through the
   second core reset flop's clear arc. That path passes the HB2 that round 1
   put on the flop's clear pin, where the round read 91.3 ps of setup. The
