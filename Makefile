@@ -190,7 +190,7 @@ build/$(1)/5_route.odb: build/$(1)/route.hash
 endif
 
 build/$(1)/eco.hash: build/$(1)/5_route.odb FORCE
-	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/5_route.odb flow/lib/eco.tcl flow/lib/eco.sh $$(call backend_files,$(1)) $(2))
+	$$(call refresh,$$(call openroad_run,$(1)),build/$(1)/5_route.odb flow/lib/eco.tcl flow/lib/eco.sh $(wildcard flow/$(1)/shift.tcl) $$(call backend_files,$(1)) $(2))
 
 # One openroad session a repair round (flow/lib/eco.sh)
 build/$(1)/5_3_eco.odb: build/$(1)/eco.hash

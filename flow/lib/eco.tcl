@@ -5,6 +5,9 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/$block/clock.tcl
+if {[file exists flow/$block/shift.tcl]} {
+  source flow/$block/shift.tcl
+}
 
 # A block without ECO rounds passes its routed database on unchanged
 if {![info exists eco_rounds] || $eco_rounds < 1} {
@@ -227,8 +230,13 @@ proc split_clock_nets {} {
 # driver copies of the clock split had added about 10 ps (R19: +33.2 ps).
 # A leaf group with a port register later than eco_skew_bound at SS loses
 # the last balance buffer ahead of it, if none of its port registers then
-# falls below -eco_skew_bound. Data ports named by eco_skew_control (clocks,
-# resets, test controls and scan) do not make a port register.
+# falls below -eco_skew_bound. Only the clock ports and the held test
+# controls (eco_skew_control) make no port register, since the sign-off's
+# port skew also counts the scan chains' end flops and the reset
+# synchronizers. In run R33 the flops behind scan_in[5] and scan_in[6] were
+# left out of the trim. Round 1's driver copies took them from +23.2 and
+# +25.6 ps to +47.0 and +49.0 ps, and the sign-off read +48.0 and +50.1 ps
+# against its 47.05 ps.
 if {![info exists eco_skew_bound]} {
   set eco_skew_bound 22
 }
@@ -236,7 +244,7 @@ if {![info exists eco_skew_clocks]} {
   set eco_skew_clocks {clk ring_clk}
 }
 if {![info exists eco_skew_control]} {
-  set eco_skew_control {^(clk|ring_clk|scan_en|test_mode|rst_n|ring_rst_n|scan_in.*|scan_out.*)$}
+  set eco_skew_control {^(clk|ring_clk|scan_en|test_mode)$}
 }
 if {![info exists eco_skew_buffers]} {
   set eco_skew_buffers {clock_balance_*}
@@ -518,11 +526,31 @@ proc cell_outputs {pin} {
   return [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
 }
 
+# Paths from the input ports keep eco_port_setup_margin above the cell. Flat
+# timing sets the port budgets against the register nearest the mean of
+# every register, the tiles' flops included, which arrived 13.2 ps after the
+# top's own reference at SS in run R33 (435.4 against 422.2 ps), and it read
+# -10.8 ps on rst_n through u_core_reset/stage_2's clear arc where the
+# sign-off read +2.4 ps.
+if {![info exists eco_port_setup_margin]} {
+  set eco_port_setup_margin 20
+}
+
+proc data_inputs {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+    lappend inputs $port
+  }
+  return $inputs
+}
+
 proc setup_guard {pin} {
   set cases $::mend_guard_cases
   if {![llength $cases]} { set cases {""} }
   set setup 1e30
   set outputs [cell_outputs $pin]
+  set inputs [data_inputs]
   foreach value $cases {
     if {$value ne ""} { shift_ports_to $value }
     set setup [expr {min($setup, [get_property $pin slack_max])}]
@@ -536,6 +564,9 @@ proc setup_guard {pin} {
       foreach pins $through { lappend options -through $pins }
       foreach end [find_timing_paths -path_delay max {*}$options -group_path_count 1] {
         set setup [expr {min($setup, [$end slack] * 1e12)}]
+      }
+      foreach end [find_timing_paths -path_delay max -from $inputs {*}$options -group_path_count 1] {
+        set setup [expr {min($setup, [$end slack] * 1e12 - $::eco_port_setup_margin)}]
       }
     }
   }
@@ -670,8 +701,10 @@ proc report_slew_misses {} {
 # reach the resets directly past the synchronizers: in run R20c the path from
 # rst_n through the clear pin of u_core_reset/stage_2 to stage_3 missed hold
 # by 9.2 ps at FF in shift only. The shift constraints differ from func in
-# clock periods and in the ports' max delays alone, so hold under func with
-# the test mode at 1 is shift hold. The scan enable stays at 0: at 1 it holds
+# clock periods and in the ports' max delays, so hold under func with the
+# test mode at 1 is shift hold. A port whose minimum delay also differs gets
+# its shift budget from the block's shift.tcl (shift_budgets), which the
+# setting applies and takes back. The scan enable stays at 0: at 1 it holds
 # the clock gates' SE pin, and OpenSTA then passes no edge through the gates,
 # which would leave every gated register untimed (the scan inputs' hold
 # checks do not depend on it).
@@ -685,6 +718,9 @@ if {![info exists eco_shift_ports]} {
 proc shift_ports_to {value} {
   foreach port $::eco_shift_ports {
     set_case_analysis $value [get_ports $port]
+  }
+  if {[llength [info procs shift_budgets]]} {
+    shift_budgets $value
   }
 }
 
@@ -892,7 +928,15 @@ remove_fillers
 # The incremental global route of a new session routes the nets as they
 # stand when it starts, and a net destroyed after that start stops its end
 # (GRT-0234), so the buffers go before it
-puts "eco: [trim_port_skew] balance buffers removed ahead of late port registers"
+# A round that will copy clock drivers leaves the trim to the next one, which
+# reads the routed copies: in run R33 round 1's copies on two trunk nets of
+# clk made the flops behind scan_in[6] 23.4 ps later against the mean.
+set splitting [expr {$round == 1 && [dict size [slow_clock_nets]] > 0}]
+if {$splitting} {
+  puts "eco: port skew trim waits for the clock split's route"
+} else {
+  puts "eco: [trim_port_skew] balance buffers removed ahead of late port registers"
+}
 
 set before [cell_states]
 global_route -start_incremental
@@ -908,22 +952,33 @@ repair_design -slew_margin $eco_slew_margin
 foreach port $held_ports {
   set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-puts "eco: [mend_hold] delay cells for the last hold misses"
-if {[llength $eco_shift_ports]} {
-  # repair_timing would judge setup in the shift setting alone, so the
-  # shift misses get delay cells only, guarded in both settings
-  shift_ports_to 1
-  set mend_guard_cases {0 1}
-  set func_mend_passes $eco_mend_passes
-  set eco_mend_passes $eco_shift_mend_passes
-  puts "eco: [mend_hold] delay cells for the last hold misses in the shift mode"
-  set eco_mend_passes $func_mend_passes
-  set mend_guard_cases {}
-  shift_ports_to 0
+
+# A round that copies clock drivers repairs slews only. Until the copies and
+# their input wires are routed, the clock arrivals are estimates. In run R33
+# round 1 read 91.3 ps of setup on rst_n through u_core_reset/stage_2's clear
+# arc when it put an HB2 (55.8 ps at SS) on that clear pin. The routed
+# database after the round read 9.4 ps on that path, and the sign-off read
+# 19.2 ps of removal slack at the pin.
+if {$copies == 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  puts "eco: [mend_hold] delay cells for the last hold misses"
+  if {[llength $eco_shift_ports]} {
+    # repair_timing would judge setup in the shift setting alone, so the
+    # shift misses get delay cells only, guarded in both settings
+    shift_ports_to 1
+    set mend_guard_cases {0 1}
+    set func_mend_passes $eco_mend_passes
+    set eco_mend_passes $eco_shift_mend_passes
+    puts "eco: [mend_hold] delay cells for the last hold misses in the shift mode"
+    set eco_mend_passes $func_mend_passes
+    set mend_guard_cases {}
+    shift_ports_to 0
+  }
+  puts "eco: [repair_mended_slews] cells of the slew repair after the delay cells"
+} else {
+  puts "eco: timing repair waits for round [expr {$round + 1}], on the routed copies"
 }
-puts "eco: [repair_mended_slews] cells of the slew repair after the delay cells"
 
 # Only new and resized cells move in legalization
 set changed {}
