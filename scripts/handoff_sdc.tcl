@@ -123,6 +123,13 @@ $reader eval {
     return ""
   }
 }
+# write_sdc gives a list of objects as [list [get_pins {a}] [get_pins {b}]],
+# where the source has one get_pins with both: both read as one sorted list
+$reader eval {
+  proc list {args} {
+    lsort [concat {*}$args]
+  }
+}
 foreach command {get_ports get_pins get_clocks get_cells get_nets get_lib_cells} {
   $reader alias $command reader_objects $command
 }
@@ -180,9 +187,15 @@ set exception_commands {set_false_path set_multicycle_path set_max_delay set_min
 # the commands they explain. Every exception must get one.
 proc compose {written target} {
   array set reasons {}
+  set previous {}
   foreach item [sdc_commands $::source_sdc] {
     lassign $item lines text
     set reason [reason $lines]
+    # A command right below another one shares its reason
+    if {![llength $lines]} {
+      set reason $previous
+    }
+    set previous $reason
     if {$text eq "" || ![llength $reason]} continue
     set key [command_key $text]
     if {$key ne ""} {
