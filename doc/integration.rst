@@ -246,10 +246,10 @@ through the bypass gate and is sampled on ``ring_clk`` like the ring's
 other inputs, so ``shift`` gives it their budget (50% of the period,
 minimum 0 against the mean arrival) and times that path for setup and
 hold, as it does ``rst_n`` into the core's third flop. With ``test_mode``
-low the bypass gate blocks that path. The repair stage's shift pass reads
-the ``func`` constraints with ``test_mode`` at 1, so it times that path
-against the ideal ``ring_clk`` edge, which asks for more delay than
-``shift`` does (README, open items). After ``ring_rst_n`` rises, the first ring word accepted is
+low the bypass gate blocks that path. The repair stage times it with
+``test_mode`` at 1 and a minimum input delay of 90% of the mean
+``ring_clk`` arrival at FF, which reads at least the hold that ``shift``
+reads. After ``ring_rst_n`` rises, the first ring word accepted is
 the one sampled at the fifth ring edge with ``ring_rst_n`` high, or the
 sixth if the release falls in the synchronizer's recovery window
 (interface specification, section 7.2).

@@ -360,9 +360,10 @@ active edge. The target is the latest group at SS that holds a port
 register or a tile clock pin. Each such group of ``clk`` and ``ring_clk``
 that arrives more than 10 ps before the target, and each other group that
 arrives more than 30 ps before it, is given a BUFx4 ahead of its loads, one
-stage per round. Port registers then stay within the 30 ps port-skew limit
-across the band, and groups that hold no port register are not padded
-further than the mean needs. The edges are kept apart because a falling
+stage per round. This is meant to keep the port registers within the 30 ps
+port-skew limit of section 8.2 across the band, and groups that hold no port
+register are not padded further than the mean needs. The routed top of run
+R34 misses that limit at SS, with +43.1 ps. The edges are kept apart because a falling
 edge leaves the tree up to 40 ps after the rising one. A tile's clock pin is
 balanced as a group that arrives at the pin plus the tile's mean insertion
 delay from its timing view, so the tile's flops are clocked with the top's

@@ -68,6 +68,8 @@ R32   dmap_top     2ee83a1    sign-off     +22.8      0              +5.3       
 R33   dmap_tile    2e5640d    sign-off     +94.8      0              +13.0      0      0      841.7        r33_release_1_1
 R33   dmap_top     (mixed)    sign-off     +2.4       0              +4.9       0             4,770.5      r33_release_1_1
 R33c  dmap_top     28ca85b    repair rd 1  +57.4      0              -25.1      0                          r33_release_1_1
+R34   dmap_tile    669267e    sign-off     +94.8      0              +13.0      0      0      841.7        r34_release_1_1
+R34   dmap_top     669267e    sign-off     +31.9      0              +4.0       0      0      4,753.1      r34_release_1_1
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 R30's top hold figure is the sign-off's ``hold_slack_ns``, which is the
@@ -80,7 +82,9 @@ row gives its record run's figures. That top is a mixed build, with the
 clock tree and route stages from commit 215cb66's constraints and the
 repair stage from commit 2e5640d's. R33c's row gives the
 flow's reading at the start of its first repair round; that build was
-not finished.
+not finished. R34's rows are the sign-off's release runs; its stages
+before the top's repair stage were kept from R33c's build of commit
+7816a6c, whose inputs to them are those of commit 669267e.
 
 Runs marked "(working)" were made on the working tree before the commit that
 holds their change, and R10 and R13 were made on scratch copies with one

@@ -8,190 +8,160 @@ symbol into 512-bit beats for the FEC through 16 SRAMs. It is built as eight
 instances of one hardened tile (`dmap_tile`, two lanes each) under the top
 level `dmap_top`, with a register ring on its own clock.
 
-![Signed-off top level](runs/r22_top_final.png)
+![Signed-off top level](runs/r34_top_final.png)
 
-The signed-off top (run R22, a clean build of commit 5efa03a): tiles in
-blue above the band, SRAM pairs in orange, standard cells in grey and the
-south pins in red. The routed tile is in `runs/r05_tile_routed.png`.
+The signed-off top of release 1.1 (run R34): tiles in blue above the band,
+SRAM pairs in orange, standard cells in grey and the south pins in red.
+The routed tile is in `runs/r05_tile_routed.png`.
 
 ## Status
 
-The signed-off release is 1.0 (commit 74abbcb, see Releases below), made
-by run R22 with `make signoff` in a fresh clone with an empty build folder
-(`runs/r22_clean_signoff.rst`): `SIGNOFF PASS` on all four configurations
-with `--release`, and every project check passing. Every figure that rests
-on the SRAM's typical-only model is an estimate.
+The signed-off release is 1.1 (commit 669267e, see Releases below). Run
+R34 (`runs/r34_release_1_1.rst`) is `make signoff RELEASE=1` of that
+commit. It gave `SIGNOFF PASS` with `--release` on `dmap_tile`,
+`dmap_tile_vt`, `dmap_top` and `dmap_top_vt`, and every project check
+passed, flat timing in both modes at SS and FF among them. Every figure
+that rests on the SRAM's typical-only model is an estimate.
+
+R34's build folder had started empty at commit 7816a6c and had reached the
+top's repair stage. Only the repair stage's inputs differ from there to
+commit 669267e, so `make` kept every earlier stage by its hash file, and
+the repair stages and all that follows them ran again. A second build in
+an empty folder, of commit 2528858, whose layout inputs are those of
+669267e, gave the same tile database and views, and the same top databases
+up to the route stage's, byte for byte. Its detailed route was not run.
 
 Since release 1.0, `main` has changed as follows:
 
-* Core reset (commit cc8c97d): the label port and the packer stay in
-  reset while `rst` or `tile_reset`, a register copy of the tiles' own
-  reset register, is high. A core reset of one cycle in test mode then
-  lets no label or LLR of a word accepted before it out (interface
-  specification, section 7.1). The locked testbench's `core_reset` run
-  gives six such resets in full-rate traffic.
+* Core reset: the label port and the packer stay in reset while `rst` or
+  `tile_reset`, a register copy of the tiles' own reset register, is
+  high. A core reset of one cycle in test mode then lets no label or LLR
+  of a word accepted before it out (interface specification, section
+  7.1). The locked testbench's `core_reset` run gives six such resets in
+  full-rate traffic.
 * `ring_rst_n`: its hold is false only at the ring reset synchronizer's
   two clear pins and through their clear arcs. In `shift` it has the ring
   inputs' budget, so the test-mode bypass to the third flop is timed for
-  setup and hold, and the repair stage's shift pass mends it (up to 12
-  passes a round). In `func` it keeps its zero input delay against the
+  setup and hold. In `func` it keeps its zero input delay against the
   ideal edge and the 941 ps bound on every path from it (integration
   notes, section 6.2).
 * `rst_n`: the path through the first reset synchronizer flop's clear arc
-  to the second flop's D is false (commit 2ee83a1; argument in the
-  integration notes, section 6.1).
-* Top clock tree (runs R27 to R29): the tiles and SRAMs are taken off the
-  tree builder's net and tapped early, the tree builder inserts no dummy
-  loads and uses BUFx4 leaf and balance buffers, hold is repaired to 5 ps
-  at the clock tree stage, long `ring_clk` leaves are split, and the core
-  chains are stitched again by clock leaf after the tree.
-* Repair stage: each round runs in an openroad session of its own, reads
-  the constraints again after each SPEF, and its delay cell guard reads
-  only the paths that the cell slows (commit f7fe148).
+  to the second flop's D is false (argument in the integration notes,
+  section 6.1).
+* Top clock tree: the tiles and SRAMs are taken off the tree builder's
+  net and tapped early, the tree builder inserts no dummy loads and uses
+  BUFx4 leaf and balance buffers, hold is repaired to 5 ps at the clock
+  tree stage, long `ring_clk` leaves are split, and the core chains are
+  stitched again by clock leaf after the tree.
+* Repair stage: each round runs in an openroad session of its own and
+  reads the constraints again after each SPEF. A round that copies clock
+  drivers repairs slews only, and the next round trims the port registers'
+  balance buffers and repairs timing on the routed copies. The trim takes
+  the registers that the sign-off's port skew takes. Delay cells keep
+  20 ps of setup above paths from input ports, and the shift setting gives
+  `ring_rst_n` its shift budget (`flow/dmap_top/shift.tcl`).
 * Both Vt ECOs move only the cells that their configuration's `[frozen]`
-  exceptions name.
-* Reports: the tile's views with slew tables (R24), the power and area of
-  each level by cell class (R25), the worst path of each class and the
-  hold of every scan hop in `shift` (R26).
+  exceptions name. The top's reads its port budgets after the SPEF.
+* Reports: the tile's views with slew tables, the power and area of each
+  level by cell class, the worst path of each class and the hold of every
+  scan hop in `shift`.
 * `make signoff RELEASE=1`; the top's flow runs at 14 threads.
 
-Run R33 (`runs/r33_release_1_1.rst`) built these changes and is **not
-signed off**. Its tile rebuilt byte for byte and passed `--release` as
-`dmap_tile` and `dmap_tile_vt`. Its top is a mixed build: the clock tree
-and route stages ran with commit 215cb66's constraints, and the repair stage
-with commit 2e5640d's. Its repair stage took two rounds and ended at setup
-+5.3 ps at SS, and hold +4.9 ps at FF in `func` and `shift`, with no slew
-miss. The top's `--record` run passed 24 checks, `slack` among them (setup
-+2.4 ps, hold +4.9 ps), and failed three:
+The recovery targets set for release 1.1, at the routed top of R34
+(`scripts/power_breakdown.py`):
 
-* `sdc` and `constrained`, on the `func` form of `ring_rst_n` that commit
-  2e5640d had. The committed constraints have the form that passes both,
-  tried on R33's database (`sdc`, `constrained` and `exceptions` pass).
-* `clocks`: port skew at SS 50.1 ps against 47.05 ps, at
-  `u_packer/g_position[0].u_gearbox/held[14]`; 2 of 1,039 port registers
-  are over.
+| Target | Limit | R22 (1.0) | R34 (1.1) | Result |
+|---|---|---|---|---|
+| Hold buffers (`hold*` at the top) | at most 1,991 | 3,982 | 2,302 | missed |
+| Placed cells of the top | at most 26,900 | 29,888 | 27,059 | missed |
+| Top's own power on the workload at TT | at most 16.25 mW | 19.12 mW | 16.70 mW | missed |
 
-Flat timing failed `func` setup at SS by 10.8 ps, on `rst_n` through the
-second core reset flop's clear arc to the third flop. That path passes the
-HB2 that round 1 put on the second flop's clear pin. The shift hold of the
-test-mode bypass passed flat (+11.4 ps at FF). The top's Vt ECO refused
-the top, reading -1.7 ps of setup at SS with the tile's Vt views (port
-budgets set before the SPEF; +5.3 ps with them set after it, still under
-the ECO's 10 ps start margin). So `dmap_top_vt`, the hand-off views and
-their checks were not made.
+What is open or weak, each with its figure (`signoff/pending` lists the
+missed targets in rows of their own, without a colon):
 
-The recovery targets of release 1.1 (figures at the routed top):
-
-| Target | Limit | R22 (1.0) | Best before R33 | R33 | Result |
-|---|---|---|---|---|---|
-| Hold buffers (`hold*` at the top) | at most 1,991 | 3,982 | 2,002 (R27 trial) | not read | missed in every build so far (R32: 2,109) |
-| Placed cells of the top | at most 26,900 | 29,888 | 26,569 (R29 build B) | not read | met in R30 (26,683) |
-| Top's own power on the workload at TT | at most 16.25 mW | 19.12 mW | 16.075 mW (R30) | not read (block 131.82 mW) | met in R30 |
-
-What is open or weak, each with its figure:
-
-* Release 1.1 is not signed off (R33 above). A build from an empty
-  folder of the current commit has not been run. It needs the clock port
-  skew fixed (R33: +50.1 ps at SS at a packer gearbox register; R32:
-  +40.6 ps) and the `rst_n` path through the second core reset flop's clear
-  arc fixed (R33 flat: -10.8 ps). It also needs enough setup for the top's
-  Vt ECO, which starts only from 10 ps at SS with the tile's Vt views. On
-  R33 the ECO read -1.7 ps, since it set the port budgets before reading
-  the SPEF; it now reads them again after the SPEF (commit e00e0df),
-  which gives +5.3 ps, still short of the 10 ps. The repair
-  stage's setup margin is now 20 ps in place of 5 (commit 28ca85b), which
-  no finished build has used. The tile's Vt ECO also sets its budgets
-  before the SPEF; its tile starts from +94.8 ps and was left unchanged.
-* The repair stage's shift pass reads the `func` constraints with
-  `test_mode` at 1. It therefore times the `ring_rst_n` bypass against the
-  ideal `ring_clk` edge, while `shift` times it against the mean arrival.
-  In round 1 of R33c, a build of the current constraints, the stage read
-  -389.2 ps there. It put six HB4 and two HB1 on the path, where R33 needed
-  five HB4, and stopped at -103.9 ps in its own reading, so that build
-  will run all three rounds.
-* On R33's top, flat timing reads -10.8 ps at SS on `rst_n` through the
-  second core reset flop's clear arc. That path passes the HB2 that round 1
-  put on the flop's clear pin, where the round read 91.3 ps of setup. The
-  sign-off's `slack` check passed with its own reference register for
-  `rst_n` (worst setup +2.4 ps). Why the two readings differ on this path
-  was not read.
+* Port registers lie up to +43.1 ps from the `clk` mean at SS
+  (`u_label_port/label_data[33]`) and up to +42.8 ps from the `ring_clk`
+  mean (`u_ring/input_data[31]`), against the specification's 30 ps
+  (section 8.2); release 1.0 read +21.3 ps. The sign-off's 47.05 ps is met.
+  The latest `clk` group sits below a leaf of the label port's column 2
+  with no balance buffer above it, which the trim cannot move. In R33,
+  round 1's clock driver copies on trunk nets of the tree had taken that
+  group from +18.1 to +43.5 ps.
+* The three recovery targets above are missed.
+* The tiles' clock pins lie from 235.8 to 264.5 ps at SS, 28.7 ps apart,
+  against release 1.0's 26 ps.
+* Margins are thin: hold +4.0 ps at FF at the top in both modes in the
+  sign-off and in `func` flat, and setup +3.4 ps at SS in flat timing of
+  the ECO netlists.
 * Each of the top's repair rounds routes every net again from its guides
   (`eco_reroute_all` in `flow/dmap_top/clock.tcl`, since in R19 the router
   stopped on pins without an access point on nets that kept their wires):
-  58 and 57 minutes at 14 threads in R33.
+  70 minutes each at 14 threads in R34.
+* The repair stage's shift setting gives `ring_rst_n` one minimum input
+  delay for both corners, 90% of the mean `ring_clk` arrival at FF, so at
+  SS it reads far more hold than `shift` does. On R34 the four HB4 that
+  the bypass to the third ring reset flop took were what FF needed: the
+  sign-off reads +23.5 ps there at FF, at about 36 ps a cell.
+* The tile's Vt ECO sets its port budgets before it reads the SPEF (the
+  top's reads them after). Its tile starts from +94.8 ps and it was left
+  unchanged.
 * The `[frozen]` exceptions of `dmap_top_vt` must each match a cell that
   the Vt ECO changes. A build whose ECO moves none under one of the names
-  fails `frozen` on that name alone, as R31 did on `hold*` (since removed).
-* Port registers of `clk` lie up to +44.7 ps from the mean at SS on R33's
-  top for the data ports (at `u_label_port/label_data[33]`), and up to
-  +50.1 ps for all ports, against the specification's 30 ps. The repair
-  stage trims balance buffers at the start of each round, but its end test
-  does not read port skew. In R33, round 1's clock driver copies and route
-  took the latest `clk` port register from +34.4 to +44.9 ps, and the latest
-  `ring_clk` one from +25.4 to +68.7 ps. Round 2's route then left the
-  skew that the sign-off read.
-* The tiles' clock pins lie from 235.7 to 263.3 ps at SS on R33's top,
-  27.6 ps apart, against release 1.0's 26 ps (R32: 50.2 ps). The leaf
-  balancing pads each tile through up to five balance buffers, and routing
-  and the repair stage move the pins apart.
+  fails `frozen` on that name alone.
 * The router of this machine's OpenROAD can crash when one session runs
-  several repair rounds (R27's trial: signal 11 in
+  several repair rounds (signal 11 in
   `grt::GlobalRouter::startIncremental` after the port-skew trim had
   destroyed 22 buffers' nets). `flow/lib/eco.sh` therefore runs each
   round in a session of its own, from the previous round's database and
   SPEF.
-* Hold margins are thin: +1.7 ps at FF in both modes at the top in
-  release 1.0 (sign-off and flat timing), with the repair stage's 5 ps
-  hold margin inside the band and 12 ps on port paths.
-* The tile's views are written with slew tables (R24). Each view serves
-  one analysis, so the SS view reads hold at SS out of a tile up to 18 ps
+* The tile's views are written with slew tables. Each view serves one
+  analysis, so the SS view reads hold at SS out of a tile up to 18 ps
   high and the FF view setup at FF up to 10 ps high.
-* Flat timing's `shift` sessions leave 12,979 of the top's 13,101 scan
-  hops (781 of the tile's 786) untimed, because sta passes no rising edge
-  through a clock gate whose SE pin is held at 1. The sign-off times them,
-  and so does `scripts/shift_hold.sh`, with SE released on the gates
-  (worst +1.7 ps at FF, run R26).
+* Flat timing's `shift` sessions leave most of the top's scan hops
+  untimed, because sta passes no rising edge through a clock gate whose
+  SE pin is held at 1. The sign-off times them, and so does
+  `scripts/shift_hold.sh`, with SE released on the gates (worst +4.0 ps
+  at FF, R34).
 
-The table below gives release 1.0's figures (R22) unless a row names
-another run; it has not been measured again on a signed-off release 1.1
-build. Rows
-that name R12 or earlier have not been measured again since.
+The table below gives release 1.1's figures (R34) unless a row names
+another run. Rows that name R12 or earlier have not been measured again
+since.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols a cycle | 16.00 | bench `workload`, `signoff --only bench` |
-| Label latency | at most 8 cycles | 6 registers on every path of the final netlists | R22, `scripts/label_latency.py`, bench |
+| Label latency | at most 8 cycles | 6 registers on every path of the final netlists | R34, `scripts/label_latency.py`, bench |
 | LLRs | bit-exact with the model | bit-exact, 2,048 model vectors | bench `vectors`, `scales` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, both levels |
-| Tile setup at SS, func | WNS >= 0 at 941 ps | +92.8 ps, routed and extracted | R22 (commit 5efa03a) |
-| Tile hold at FF | met | +13.4 ps (sign-off); +13.4 ps flat | R22; flat R12, `scripts/flat_timing.sh --level tile` |
-| Tile static IR drop | 1.0% | 0.25% | R22 |
-| Tile DRC, LVS, routing | clean | clean, 0 router violations | R22 |
-| Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | R22, `scripts/scan_shift.py --level tile` |
-| Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,092 elements, pass | R22, `scripts/scan_shift.py --level top` |
-| Top setup at SS, func | WNS >= 0 at 941 ps | +33.7 ps (sign-off), +20.2 ps flat | R22 (commit 5efa03a) |
-| Top hold | met at SS and FF | +1.7 ps at FF in func and shift (sign-off); flat +1.7 ps func, +11.1 ps shift | R22 |
-| Flat timing, both netlists and SPEF | passes at SS and FF, both modes | pass | R22, `scripts/flat_timing.sh` |
-| Scan hop hold in shift | met | 13,101 hops, worst +1.7 ps, 12,979 of them timed with the gates' SE released | R26, `scripts/shift_hold.sh` |
-| Worst path of each class | | setup at SS: scan_in[3] to a packer skid SI, +34.1 ps (functional: rst_n, +43.7 ps); hold at FF: a packer scan hop, +1.7 ps (functional: +7.2 ps) | R26, `scripts/path_classes.sh` |
-| Top port-register skew | 30 ps against the mean | clk +21.3 / +15.1 ps, ring_clk +21.5 / +15.3 ps (SS / FF) | R22, `scripts/clock_report.tcl` |
-| Top clock slew at TT | at most 60 ps | 42.8 ps | R22 |
-| Top slew at SS | at most 320 ps | 286.7 ps | R22 |
-| Top static IR drop | 2.0% | 1.77% (VDD), 1.56% (VSS) | R22 |
-| Top DRC, LVS, routing | clean | clean: 0 router violations, DRC and LVS pass | R22 |
-| Top outline | 3:1, long side south, at most 55,000 um2 | 404.2 x 134.7 um (3.00), 54,459 um2 | R22 |
-| Placed cells | about 204,000 in the plan | tile 6,204, top 29,888, block 79,520 (fill, decap and taps aside); the plan assumed 24,000 cells a tile, and the tile synthesizes to 5,673 | R22, R01 |
-| Power on the workload at TT | | 134.3 mW, 115.1 mW of it in the SRAMs and tiles (estimate) | R22 |
+| Tile setup at SS, func | WNS >= 0 at 941 ps | +94.8 ps, routed and extracted | R34 |
+| Tile hold at FF | met | +13.0 ps (sign-off); +13.4 ps flat | R34; flat R12, `scripts/flat_timing.sh --level tile` |
+| Tile static IR drop | 1.0% | 0.25% | R34 |
+| Tile DRC, LVS, routing | clean | clean, 0 router violations | R34 |
+| Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | R34, `scripts/scan_shift.py --level tile` |
+| Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,110 elements, pass | R34, `scripts/scan_shift.py --level top` |
+| Top setup at SS, func | WNS >= 0 at 941 ps | +31.9 ps (sign-off), +12.9 ps flat, both on `rst_n` through the second core reset flop's clear arc | R34 |
+| Top hold | met at SS and FF | +4.0 ps at FF in func and shift (sign-off); flat +4.0 ps func, +11.1 ps shift | R34 |
+| Flat timing, both netlists and SPEF | passes at SS and FF, both modes | pass | R34, `scripts/flat_timing.sh` |
+| Scan hop hold in shift | met | 13,119 hops, worst +4.0 ps, 12,939 of them timed with the gates' SE released | R34, `scripts/shift_hold.sh` |
+| Worst path of each class | | setup at SS: `rst_n` to the third core reset flop, +32.9 ps (scan: a lockup into `u_tile_7/scan_in[4]`, +79.7 ps); hold at FF: a scan hop into `u_feeder/active_slots[106]`, +4.0 ps (functional: +4.3 ps) | R34, `scripts/path_classes.sh` |
+| Top port-register skew | 30 ps against the mean | missed: clk -19.7 to +43.1 ps at SS, -9.2 to +19.6 ps at FF; ring_clk +0.2 to +42.8 ps at SS, +4.7 to +26.4 ps at FF (sign-off's limit of 47.05 ps met) | R34, `scripts/clock_report.tcl` |
+| Top clock slew at TT | at most 60 ps | 39.2 ps | R34 |
+| Top slew at SS | at most 320 ps | 276.1 ps | R34 |
+| Top static IR drop | 2.0% | 1.76% (VDD), 1.55% (VSS) | R34 |
+| Top DRC, LVS, routing | clean | clean: 0 router violations, DRC and LVS pass | R34 |
+| Top outline | 3:1, long side south, at most 55,000 um2 | 404.2 x 134.7 um (3.00), 54,459 um2 | R34 |
+| Placed cells | about 204,000 in the plan | tile 6,204, top 27,059, block 76,691 (fill, decap and taps aside); the plan assumed 24,000 cells a tile, and the tile synthesizes to 5,673 | R34, R01 |
+| Power on the workload at TT | | 131.8 mW, 115.1 mW of it in the SRAMs and tiles (estimate) | R34, `scripts/power_breakdown.py` |
 | Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths (R07); ring registers' FF hold +26.4 ps routed | R07, R12 |
 | SRAM clock advance at FF (DR-07) | at least 60 ps | 67 to 145 ps routed, SRAM input hold +37.9 ps | R12 |
 | Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
 | Channels between tiles | at most 10 um | 1.868 um: tiles 48.1 um wide at a 49.968 um pitch | floorplan of the specification, section 7.1 (`flow/dmap_top/floorplan.tcl`); `scripts/check_floorplan.py --final` holds it to the limit |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
-| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top level after its ECO RVT 89.1%, SLVT 0.4% (all cells of the top level) | R22, `scripts/vt_mix.py` |
-| TT leakage before and after the Vt ECOs | does not rise | tile 1.638 to 1.083 uW (-33.9%), top cells 19.277 to 14.869 uW (-22.9%), block 2,094.8 to 2,085.9 uW (-0.4%, SRAM estimate) | R22, `scripts/leakage_record.py` |
-| Tile views against flat timing | at most 5 ps optimistic in setup at SS, none in hold at FF | setup at SS -1.2 to +0.9 ps, hold at FF -2.0 to -0.0 ps, both modes, on R22's top | R24, `scripts/view_against_flat.py` |
-| Flat timing of the ECO netlists | passes | func setup +10.5 ps, hold +1.9 ps; shift hold +12.5 ps at FF | R22 |
-| Hand-off views opened as a user would | GDS, LEF and Liberty agree with the netlist | GDS and LEF agree (outline, 1,119 pins); each Liberty view with its min-analysis companion: setup within 1.12 ps, hold 0 to 1.20 ps pessimistic (SS, FF): PASS | R22, `scripts/handoff_check.sh` |
+| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top level after its ECO RVT 89.5%, SLVT 0.1% (all cells of the top level) | R34, `scripts/vt_mix.py` |
+| TT leakage before and after the Vt ECOs | does not rise | tile 1.638 to 1.083 uW (-33.9%), top cells 13.957 to 11.759 uW (-15.7%), block 2,089.5 to 2,082.8 uW (-0.3%, SRAM estimate) | R34, `scripts/leakage_record.py` |
+| Tile views against flat timing | at most 5 ps optimistic in setup at SS, none in hold at FF | setup at SS -1.2 to +0.8 ps, hold at FF -2.2 to -0.1 ps, both modes | R34, `scripts/view_against_flat.py` |
+| Flat timing of the ECO netlists | passes | func setup +3.4 ps, hold +4.0 ps; shift hold +11.1 ps at FF | R34 |
+| Hand-off views opened as a user would | GDS, LEF and Liberty agree with the netlist | GDS and LEF agree (outline, 1,119 pins); each Liberty view with its min-analysis companion: setup within 1.21 ps, hold 0 to 1.23 ps pessimistic (SS, FF): PASS | R34, `scripts/handoff_check.sh` |
 
 ## Releases
 
@@ -201,6 +171,7 @@ with the repository, so this table, not a tag, names the release.
 | Release | Commit | Date | Signed off by | Changes |
 |---|---|---|---|---|
 | 1.0 | 74abbcb | 2026-12-23 | R22 (`runs/r22_clean_signoff.rst`): `make signoff` from an empty build, `signoff run --release` on all four configurations | First release: both levels and both Vt ECOs `SIGNOFF PASS`, hand-off views with min-analysis companions |
+| 1.1 | 669267e | 2026-12-25 | R34 (`runs/r34_release_1_1.rst`): `make signoff RELEASE=1`, its stages before the top's repair stage kept from a build of 7816a6c with the same inputs, `signoff run --release` on all four configurations | Core reset mend for one-cycle resets in test mode, `ring_rst_n` hold exceptions limited to the clear pins and the bypass timed in `shift`, repair stage changes for port skew and the `rst_n` clear-arc path |
 
 To rebuild a release, check out its commit and run `make signoff` with an
 empty `build/`.
@@ -267,8 +238,8 @@ a session of its own, since each round's detailed route starts again from
 the guides), and the sign-off runs and checks after it 2 hours 6
 minutes, in the order before commit fb45be2. The top's flow now runs at 14
 threads, since the detailed routes are most of its time and nothing else
-runs beside them: in R33 its floorplan to detailed route took 64 minutes
-and each repair round 57 to 58 minutes. It runs outside CI; its logs are in
+runs beside them: in R33 its floorplan to detailed route took 64 minutes,
+and in R34 each repair round took 70 minutes. It runs outside CI; its logs are in
 `build/signoff_checks/`.
 
     make signoff RELEASE=1
