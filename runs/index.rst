@@ -82,9 +82,11 @@ row gives its record run's figures. That top is a mixed build, with the
 clock tree and route stages from commit 215cb66's constraints and the
 repair stage from commit 2e5640d's. R33c's row gives the
 flow's reading at the start of its first repair round; that build was
-not finished. R34's rows are the sign-off's release runs; its stages
-before the top's repair stage were kept from R33c's build of commit
-7816a6c, whose inputs to them are those of commit 669267e.
+not finished. R34's rows are the sign-off's release runs. R34 kept the
+tile and the top's stages before the repair stage from build R33c, a
+clone of commit 4021b13 (brought to 28ca85b during the top's synthesis) with R33's
+tile build copied in, whose inputs to those stages are those of commit
+669267e.
 
 Runs marked "(working)" were made on the working tree before the commit that
 holds their change, and R10 and R13 were made on scratch copies with one

@@ -6,14 +6,19 @@ R34 Release 1.1 build of commit 669267e
 =======================================
 
 Run R34 is ``make signoff RELEASE=1`` of commit 669267e, the tile at 4
-threads and the top at 14. Its build folder had started empty at commit
-7816a6c (build R33c) and had reached the top's repair stage. From there to
+threads and the top at 14, in the build folder of build R33c. That folder
+was not empty when R33c began. Its clone was made at 15:31 UTC from
+commit 4021b13 and brought to 28ca85b 37 s later, while the top's
+synthesis ran; the tile's build (its files dated 10:02 to 10:18 UTC) had
+been copied in from R33's build, and R33c built the top from synthesis on.
+The clone was brought to 7816a6c, a change of the R33 record alone, at
+15:49 UTC, while the top's route stage ran. From R33c's inputs to
 669267e only the repair stage's inputs changed (``flow/lib/eco.tcl``, the
 new ``flow/dmap_top/shift.tcl`` and its line in the ``Makefile``) and,
-after the layout, the hand-off SDC writer, so ``make`` kept every earlier
-stage by its hash file. R34a, the same command at commit 2528858, ran the
-repair stages and everything after them, and failed only in the hand-off
-views step. Commit 669267e mends the writer, and R34 then ran the whole
+after the layout, the hand-off SDC writer, so ``make`` kept the tile and
+the top's stages up to the detailed route by their hash files. R34a, the
+same command at commit 2528858, ran the repair stages and everything after
+them, and failed only in the hand-off views step. Commit 669267e mends the writer, and R34 then ran the whole
 command again on R34a's databases.
 
 A second build of commit 2528858 in an empty folder, beside R34, gave the

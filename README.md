@@ -10,26 +10,19 @@ level `dmap_top`, with a register ring on its own clock.
 
 ![Signed-off top level](runs/r34_top_final.png)
 
-The signed-off top of release 1.1 (run R34): tiles in blue above the band,
+The top of release 1.1 (run R34): tiles in blue above the band,
 SRAM pairs in orange, standard cells in grey and the south pins in red.
 The routed tile is in `runs/r05_tile_routed.png`.
 
 ## Status
 
-The signed-off release is 1.1 (commit 669267e, see Releases below). Run
-R34 (`runs/r34_release_1_1.rst`) is `make signoff RELEASE=1` of that
-commit. It gave `SIGNOFF PASS` with `--release` on `dmap_tile`,
-`dmap_tile_vt`, `dmap_top` and `dmap_top_vt`, and every project check
-passed, flat timing in both modes at SS and FF among them. Every figure
-that rests on the SRAM's typical-only model is an estimate.
-
-R34's build folder had started empty at commit 7816a6c and had reached the
-top's repair stage. Only the repair stage's inputs differ from there to
-commit 669267e, so `make` kept every earlier stage by its hash file, and
-the repair stages and all that follows them ran again. A second build in
-an empty folder, of commit 2528858, whose layout inputs are those of
-669267e, gave the same tile database and views, and the same top databases
-up to the route stage's, byte for byte. Its detailed route was not run.
+Release 1.1 (commit 669267e, see Releases below) is not signed off:
+no `make signoff RELEASE=1` of its layout inputs has yet gone from an
+empty build folder to `SIGNOFF PASS`. Its build, run R34
+(`runs/r34_release_1_1.rst`), kept the tile and the top's stages up to the
+detailed route from an earlier build whose folder held a copied tile. The
+signed-off release remains 1.0 (commit 74abbcb). Every figure that rests
+on the SRAM's typical-only model is an estimate.
 
 Since release 1.0, `main` has changed as follows:
 
@@ -171,7 +164,7 @@ with the repository, so this table, not a tag, names the release.
 | Release | Commit | Date | Signed off by | Changes |
 |---|---|---|---|---|
 | 1.0 | 74abbcb | 2026-12-23 | R22 (`runs/r22_clean_signoff.rst`): `make signoff` from an empty build, `signoff run --release` on all four configurations | First release: both levels and both Vt ECOs `SIGNOFF PASS`, hand-off views with min-analysis companions |
-| 1.1 | 669267e | 2026-12-25 | R34 (`runs/r34_release_1_1.rst`): `make signoff RELEASE=1`, its stages before the top's repair stage kept from a build of 7816a6c with the same inputs, `signoff run --release` on all four configurations | Core reset mend for one-cycle resets in test mode, `ring_rst_n` hold exceptions limited to the clear pins and the bypass timed in `shift`, repair stage changes for port skew and the `rst_n` clear-arc path |
+| 1.1 | 669267e | 2026-12-25 | not signed off: R34 (`runs/r34_release_1_1.rst`), `make signoff RELEASE=1` with the tile and the top's stages up to the detailed route kept from an earlier build with a copied tile, `signoff run --release` on all four configurations | Core reset mend for one-cycle resets in test mode, `ring_rst_n` hold exceptions limited to the clear pins and the bypass timed in `shift`, repair stage changes for port skew and the `rst_n` clear-arc path |
 
 To rebuild a release, check out its commit and run `make signoff` with an
 empty `build/`.
