@@ -70,6 +70,8 @@ R33   dmap_top     (mixed)    sign-off     +2.4       0              +4.9       
 R33c  dmap_top     28ca85b    repair rd 1  +57.4      0              -25.1      0                          r33_release_1_1
 R34   dmap_tile    669267e    sign-off     +94.8      0              +13.0      0      0      841.7        r34_release_1_1
 R34   dmap_top     669267e    sign-off     +31.9      0              +4.0       0      0      4,753.1      r34_release_1_1
+R35   dmap_tile    68495ab    sign-off     +94.8      0              +13.0      0      0      841.7        r35_release_1_1
+R35   dmap_top     68495ab    sign-off     +31.9      0              +4.0       0      0      4,753.1      r35_release_1_1
 ===== ============ ========== ============ ========== ============== ========== ====== ====== ============ ===================
 
 R30's top hold figure is the sign-off's ``hold_slack_ns``, which is the
@@ -86,7 +88,9 @@ not finished. R34's rows are the sign-off's release runs. R34 kept the
 tile and the top's stages before the repair stage from build R33c, a
 clone of commit 4021b13 (brought to 28ca85b during the top's synthesis) with R33's
 tile build copied in, whose inputs to those stages are those of commit
-669267e.
+669267e. R35's rows are the sign-off's release runs of ``make signoff
+RELEASE=1`` of commit 68495ab in a fresh clone whose build folder started
+empty; R35 signs off release 1.1.
 
 Runs marked "(working)" were made on the working tree before the commit that
 holds their change, and R10 and R13 were made on scratch copies with one

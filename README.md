@@ -8,23 +8,24 @@ symbol into 512-bit beats for the FEC through 16 SRAMs. It is built as eight
 instances of one hardened tile (`dmap_tile`, two lanes each) under the top
 level `dmap_top`, with a register ring on its own clock.
 
-![Signed-off top level](runs/r34_top_final.png)
+![Signed-off top level](runs/r35_top_final.png)
 
-The top of release 1.1 (run R34): tiles in blue above the band,
+The top of release 1.1 (run R35): tiles in blue above the band,
 SRAM pairs in orange, standard cells in grey and the south pins in red.
 The routed tile is in `runs/r05_tile_routed.png`.
 
 ## Status
 
-Release 1.1 (commit 669267e, see Releases below) is not signed off:
-no `make signoff RELEASE=1` of its layout inputs has yet gone from an
-empty build folder to `SIGNOFF PASS`. Its build, run R34
-(`runs/r34_release_1_1.rst`), kept the tile and the top's stages up to the
-detailed route from an earlier build whose folder held a copied tile. The
-signed-off release remains 1.0 (commit 74abbcb). Every figure that rests
-on the SRAM's typical-only model is an estimate.
+The signed-off release is 1.1 (commit 68495ab, see Releases below). Its
+sign-off run, R35 (`runs/r35_release_1_1.rst`), is `make signoff
+RELEASE=1` of that commit in a fresh clone whose build folder started
+empty. It gives `SIGNOFF PASS` with `--release` on `dmap_tile`,
+`dmap_tile_vt`, `dmap_top` and `dmap_top_vt`, and the project's own checks
+pass, flat timing in both modes at SS and FF among them. The hand-off
+views are from that run. Every figure that rests on the SRAM's
+typical-only model is an estimate.
 
-Since release 1.0, `main` has changed as follows:
+Release 1.1 differs from release 1.0 as follows:
 
 * Core reset: the label port and the packer stay in reset while `rst` or
   `tile_reset`, a register copy of the tiles' own reset register, is
@@ -60,10 +61,10 @@ Since release 1.0, `main` has changed as follows:
   scan hop in `shift`.
 * `make signoff RELEASE=1`; the top's flow runs at 14 threads.
 
-The recovery targets set for release 1.1, at the routed top of R34
+The recovery targets set for release 1.1, at the routed top of R35
 (`scripts/power_breakdown.py`):
 
-| Target | Limit | R22 (1.0) | R34 (1.1) | Result |
+| Target | Limit | R22 (1.0) | R35 (1.1) | Result |
 |---|---|---|---|---|
 | Hold buffers (`hold*` at the top) | at most 1,991 | 3,982 | 2,302 | missed |
 | Placed cells of the top | at most 26,900 | 29,888 | 27,059 | missed |
@@ -89,10 +90,10 @@ missed targets in rows of their own, without a colon):
 * Each of the top's repair rounds routes every net again from its guides
   (`eco_reroute_all` in `flow/dmap_top/clock.tcl`, since in R19 the router
   stopped on pins without an access point on nets that kept their wires):
-  70 minutes each at 14 threads in R34.
+  33 and 36 minutes at 14 threads in R35.
 * The repair stage's shift setting gives `ring_rst_n` one minimum input
   delay for both corners, 90% of the mean `ring_clk` arrival at FF, so at
-  SS it reads far more hold than `shift` does. On R34 the four HB4 that
+  SS it reads far more hold than `shift` does. On R35 the four HB4 that
   the bypass to the third ring reset flop took were what FF needed: the
   sign-off reads +23.5 ps there at FF, at about 36 ps a cell.
 * The tile's Vt ECO sets its port budgets before it reads the SPEF (the
@@ -114,47 +115,47 @@ missed targets in rows of their own, without a colon):
   untimed, because sta passes no rising edge through a clock gate whose
   SE pin is held at 1. The sign-off times them, and so does
   `scripts/shift_hold.sh`, with SE released on the gates (worst +4.0 ps
-  at FF, R34).
+  at FF, R35).
 
-The table below gives release 1.1's figures (R34) unless a row names
+The table below gives release 1.1's figures (R35) unless a row names
 another run. Rows that name R12 or earlier have not been measured again
 since.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 16 symbols a cycle | 16.00 | bench `workload`, `signoff --only bench` |
-| Label latency | at most 8 cycles | 6 registers on every path of the final netlists | R34, `scripts/label_latency.py`, bench |
+| Label latency | at most 8 cycles | 6 registers on every path of the final netlists | R35, `scripts/label_latency.py`, bench |
 | LLRs | bit-exact with the model | bit-exact, 2,048 model vectors | bench `vectors`, `scales` |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, both levels |
-| Tile setup at SS, func | WNS >= 0 at 941 ps | +94.8 ps, routed and extracted | R34 |
-| Tile hold at FF | met | +13.0 ps (sign-off); +13.4 ps flat | R34; flat R12, `scripts/flat_timing.sh --level tile` |
-| Tile static IR drop | 1.0% | 0.25% | R34 |
-| Tile DRC, LVS, routing | clean | clean, 0 router violations | R34 |
-| Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | R34, `scripts/scan_shift.py --level tile` |
-| Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,110 elements, pass | R34, `scripts/scan_shift.py --level top` |
-| Top setup at SS, func | WNS >= 0 at 941 ps | +31.9 ps (sign-off), +12.9 ps flat, both on `rst_n` through the second core reset flop's clear arc | R34 |
-| Top hold | met at SS and FF | +4.0 ps at FF in func and shift (sign-off); flat +4.0 ps func, +11.1 ps shift | R34 |
-| Flat timing, both netlists and SPEF | passes at SS and FF, both modes | pass | R34, `scripts/flat_timing.sh` |
-| Scan hop hold in shift | met | 13,119 hops, worst +4.0 ps, 12,939 of them timed with the gates' SE released | R34, `scripts/shift_hold.sh` |
-| Worst path of each class | | setup at SS: `rst_n` to the third core reset flop, +32.9 ps (scan: a lockup into `u_tile_7/scan_in[4]`, +79.7 ps); hold at FF: a scan hop into `u_feeder/active_slots[106]`, +4.0 ps (functional: +4.3 ps) | R34, `scripts/path_classes.sh` |
-| Top port-register skew | 30 ps against the mean | missed: clk -19.7 to +43.1 ps at SS, -9.2 to +19.6 ps at FF; ring_clk +0.2 to +42.8 ps at SS, +4.7 to +26.4 ps at FF (sign-off's limit of 47.05 ps met) | R34, `scripts/clock_report.tcl` |
-| Top clock slew at TT | at most 60 ps | 39.2 ps | R34 |
-| Top slew at SS | at most 320 ps | 276.1 ps | R34 |
-| Top static IR drop | 2.0% | 1.76% (VDD), 1.55% (VSS) | R34 |
-| Top DRC, LVS, routing | clean | clean: 0 router violations, DRC and LVS pass | R34 |
-| Top outline | 3:1, long side south, at most 55,000 um2 | 404.2 x 134.7 um (3.00), 54,459 um2 | R34 |
-| Placed cells | about 204,000 in the plan | tile 6,204, top 27,059, block 76,691 (fill, decap and taps aside); the plan assumed 24,000 cells a tile, and the tile synthesizes to 5,673 | R34, R01 |
-| Power on the workload at TT | | 131.8 mW, 115.1 mW of it in the SRAMs and tiles (estimate) | R34, `scripts/power_breakdown.py` |
+| Tile setup at SS, func | WNS >= 0 at 941 ps | +94.8 ps, routed and extracted | R35 |
+| Tile hold at FF | met | +13.0 ps (sign-off); +13.4 ps flat | R35; flat R12, `scripts/flat_timing.sh --level tile` |
+| Tile static IR drop | 1.0% | 0.25% | R35 |
+| Tile DRC, LVS, routing | clean | clean, 0 router violations | R35 |
+| Tile scan shift | every chain shifts | 8 chains, 778 flops, pass | R35, `scripts/scan_shift.py --level tile` |
+| Top scan shift | every chain shifts | 9 chains (ring chain with 251 lockups), 13,110 elements, pass | R35, `scripts/scan_shift.py --level top` |
+| Top setup at SS, func | WNS >= 0 at 941 ps | +31.9 ps (sign-off), +12.9 ps flat, both on `rst_n` through the second core reset flop's clear arc | R35 |
+| Top hold | met at SS and FF | +4.0 ps at FF in func and shift (sign-off); flat +4.0 ps func, +11.1 ps shift | R35 |
+| Flat timing, both netlists and SPEF | passes at SS and FF, both modes | pass | R35, `scripts/flat_timing.sh` |
+| Scan hop hold in shift | met | 13,119 hops, worst +4.0 ps, 12,939 of them timed with the gates' SE released | R35, `scripts/shift_hold.sh` |
+| Worst path of each class | | setup at SS: `rst_n` to the third core reset flop, +32.9 ps (scan: a lockup into `u_tile_7/scan_in[4]`, +79.7 ps); hold at FF: a scan hop into `u_feeder/active_slots[106]`, +4.0 ps (functional: +4.3 ps) | R35, `scripts/path_classes.sh` |
+| Top port-register skew | 30 ps against the mean | missed: clk -19.7 to +43.1 ps at SS, -9.2 to +19.6 ps at FF; ring_clk +0.2 to +42.8 ps at SS, +4.7 to +26.4 ps at FF (sign-off's limit of 47.05 ps met) | R35, `scripts/clock_report.tcl` |
+| Top clock slew at TT | at most 60 ps | 39.2 ps | R35 |
+| Top slew at SS | at most 320 ps | 276.1 ps | R35 |
+| Top static IR drop | 2.0% | 1.76% (VDD), 1.55% (VSS) | R35 |
+| Top DRC, LVS, routing | clean | clean: 0 router violations, DRC and LVS pass | R35 |
+| Top outline | 3:1, long side south, at most 55,000 um2 | 404.2 x 134.7 um (3.00), 54,459 um2 | R35 |
+| Placed cells | about 204,000 in the plan | tile 6,204, top 27,059, block 76,691 (fill, decap and taps aside); the plan assumed 24,000 cells a tile, and the tile synthesizes to 5,673 | R35, R01 |
+| Power on the workload at TT | | 131.8 mW, 115.1 mW of it in the SRAMs and tiles (estimate) | R35, `scripts/power_breakdown.py` |
 | Ring-domain hold buffers (DR-08) | few | 0 inside the ring, 659 on its port paths (R07); ring registers' FF hold +26.4 ps routed | R07, R12 |
 | SRAM clock advance at FF (DR-07) | at least 60 ps | 67 to 145 ps routed, SRAM input hold +37.9 ps | R12 |
 | Tile utilization | 58% at start | 58.6% at floorplan, 63.2% routed | R03b, R05 |
 | Channels between tiles | at most 10 um | 1.868 um: tiles 48.1 um wide at a 49.968 um pitch | floorplan of the specification, section 7.1 (`flow/dmap_top/floorplan.tcl`); `scripts/check_floorplan.py --final` holds it to the limit |
 | South pins | about 1,030 on M4 and M6 | 1,031, all reached on their layer, no overflow | R04 |
-| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top level after its ECO RVT 89.5%, SLVT 0.1% (all cells of the top level) | R34, `scripts/vt_mix.py` |
-| TT leakage before and after the Vt ECOs | does not rise | tile 1.638 to 1.083 uW (-33.9%), top cells 13.957 to 11.759 uW (-15.7%), block 2,089.5 to 2,082.8 uW (-0.3%, SRAM estimate) | R34, `scripts/leakage_record.py` |
-| Tile views against flat timing | at most 5 ps optimistic in setup at SS, none in hold at FF | setup at SS -1.2 to +0.8 ps, hold at FF -2.2 to -0.1 ps, both modes | R34, `scripts/view_against_flat.py` |
-| Flat timing of the ECO netlists | passes | func setup +3.4 ps, hold +4.0 ps; shift hold +11.1 ps at FF | R34 |
-| Hand-off views opened as a user would | GDS, LEF and Liberty agree with the netlist | GDS and LEF agree (outline, 1,119 pins); each Liberty view with its min-analysis companion: setup within 1.21 ps, hold 0 to 1.23 ps pessimistic (SS, FF): PASS | R34, `scripts/handoff_check.sh` |
+| Vt mix after ECO | SLVT <= 32%, RVT >= 30% | tile after its ECO RVT 97.5%, SLVT 0.1%; top level after its ECO RVT 89.5%, SLVT 0.1% (all cells of the top level) | R35, `scripts/vt_mix.py` |
+| TT leakage before and after the Vt ECOs | does not rise | tile 1.638 to 1.083 uW (-33.9%), top cells 13.957 to 11.759 uW (-15.7%), block 2,089.5 to 2,082.8 uW (-0.3%, SRAM estimate) | R35, `scripts/leakage_record.py` |
+| Tile views against flat timing | at most 5 ps optimistic in setup at SS, none in hold at FF | setup at SS -1.2 to +0.8 ps, hold at FF -2.2 to -0.1 ps, both modes | R35, `scripts/view_against_flat.py` |
+| Flat timing of the ECO netlists | passes | func setup +3.4 ps, hold +4.0 ps; shift hold +11.1 ps at FF | R35 |
+| Hand-off views opened as a user would | GDS, LEF and Liberty agree with the netlist | GDS and LEF agree (outline, 1,119 pins); each Liberty view with its min-analysis companion: setup within 1.21 ps, hold 0 to 1.23 ps pessimistic (SS, FF): PASS | R35, `scripts/handoff_check.sh` |
 
 ## Releases
 
@@ -164,10 +165,12 @@ with the repository, so this table, not a tag, names the release.
 | Release | Commit | Date | Signed off by | Changes |
 |---|---|---|---|---|
 | 1.0 | 74abbcb | 2026-12-23 | R22 (`runs/r22_clean_signoff.rst`): `make signoff` from an empty build, `signoff run --release` on all four configurations | First release: both levels and both Vt ECOs `SIGNOFF PASS`, hand-off views with min-analysis companions |
-| 1.1 | 669267e | 2026-12-25 | not signed off: R34 (`runs/r34_release_1_1.rst`), `make signoff RELEASE=1` with the tile and the top's stages up to the detailed route kept from an earlier build with a copied tile, `signoff run --release` on all four configurations | Core reset mend for one-cycle resets in test mode, `ring_rst_n` hold exceptions limited to the clear pins and the bypass timed in `shift`, repair stage changes for port skew and the `rst_n` clear-arc path |
+| 1.1 | 68495ab | 2026-12-26 | R35 (`runs/r35_release_1_1.rst`): `make signoff RELEASE=1` in a fresh clone from an empty build folder, `signoff run --release` on all four configurations | Core reset mend for one-cycle resets in test mode, `ring_rst_n` hold exceptions limited to the clear pins and the bypass timed in `shift`, repair stage changes for port skew and the `rst_n` clear-arc path |
 
 To rebuild a release, check out its commit and run `make signoff` with an
-empty `build/`.
+empty `build/`. The commits after 68495ab change documents only; the
+README at 68495ab itself was written before R35 and calls release 1.1 not
+yet signed off.
 
 ## Layout of the repository
 
@@ -224,15 +227,13 @@ skips a pin or net that the netlist does not hold and reports the rest
 `scripts/handoff_timing.tcl`, still read SPEF without that guard). It then
 times the ECO netlists flat, writes the hand-off views and
 opens them as a user would, with the bad-input cases of the views check and
-of the plain SDC. From an empty build folder, run R30 took 6 hours 32
-minutes: the tile's build 23 minutes, the top's 4 hours 4 minutes at 8
-threads (detailed route 65 minutes, each repair round about 75 minutes in
-a session of its own, since each round's detailed route starts again from
-the guides), and the sign-off runs and checks after it 2 hours 6
-minutes, in the order before commit fb45be2. The top's flow now runs at 14
-threads, since the detailed routes are most of its time and nothing else
-runs beside them: in R33 its floorplan to detailed route took 64 minutes,
-and in R34 each repair round took 70 minutes. It runs outside CI; its logs are in
+of the plain SDC. From an empty build folder, run R35 (`make signoff RELEASE=1`) took
+3 hours 7 minutes: the tile's build 12 minutes at 4 threads and its Vt ECO
+2 minutes, the top's build 1 hour 52 minutes at 14 threads (detailed route
+26 minutes, then two repair rounds of 33 and 36 minutes, each in a session
+of its own that routes again from the guides), and the top's Vt ECO, the
+sign-off runs and the checks after it 1 hour 1 minute, with the tile's
+sign-offs beside the top's build. It runs outside CI; its logs are in
 `build/signoff_checks/`.
 
     make signoff RELEASE=1
