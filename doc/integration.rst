@@ -19,9 +19,11 @@ of the hardened tile ``dmap_tile``, the top logic and 16 SRAMs
 (``fakeram7_128x64``). Its ports, their cycle behaviour and the ring
 registers are given in the interface specification.
 
-The top (run R22) and the tile give ``SIGNOFF PASS`` on their closed
-databases, and the tile after its Vt recovery ECO as well. The hand-off set
-(section 10) is written from the top after its own Vt ECO. What is open or
+The delivered top is that of release 1.1 (README, Releases). In its
+sign-off run, R35, the top and the tile give ``SIGNOFF PASS`` on their
+closed databases, and both do after their Vt recovery ECOs as well. Every
+figure of the delivered top in these notes is from run R35. The hand-off
+set (section 10) is written from the top after its own Vt ECO. What is open or
 unchecked is listed in section 11.
 
 2. Outline and placement
@@ -174,18 +176,19 @@ SRAM. Every crossing between the two clocks lies inside the block and is
 bounded by its own constraints (specification, section 6.4), so the chip
 needs no phase relation between them.
 
-Every port budget counts from the mean clock arrival at the port registers
-of its clock, and no port register may lie more than 30 ps from that mean.
-This port skew limit is why the top's clock tree is balanced across the
-whole width of the block. The measured port skew is given in the README's
-table of targets against results. The chip's tree must allow for the
-block's insertion delay, which the Liberty views carry. On the routed top
-of run R22, the ``clk`` registers arrive at 451.3 to 498.2 ps at SS (mean
-472.4 ps) and at 262.1 to 296.2 ps at FF (mean 276.7 ps), and the
-``ring_clk`` registers at 284.2 to 390.9 ps at SS (mean 339.4 ps) and at
-171.2 to 234.5 ps at FF (mean 205.6 ps). The port skew is +21.3 ps at SS
-and +15.1 ps at FF for ``clk``, and +21.5 ps and +15.3 ps for
-``ring_clk`` (``scripts/clock_report.tcl``), within the 30 ps limit.
+Every port budget counts from the mean clock arrival at the registers of
+its clock. The port registers lie within the sign-off's 5% of the period
+of that mean (47.05 ps for ``clk``, 250 ps for ``ring_clk``), and they miss
+the specification's 30 ps at SS (README). The top's clock tree is balanced
+across the whole width of the block for this port skew. The chip's tree
+must allow for the block's insertion delay, which the Liberty views carry.
+On the routed top, the ``clk`` registers arrive at 279.2 to 491.6 ps at SS
+(mean 392.6 ps) and at 157.4 to 301.9 ps at FF (mean 230.7 ps), and the
+``ring_clk`` registers at 285.0 to 440.8 ps at SS (mean 370.9 ps) and at
+168.4 to 255.2 ps at FF (mean 219.7 ps). The ``clk`` port registers lie
+from -19.7 to +43.1 ps of their mean at SS and from -9.2 to +19.6 ps at FF,
+and the ``ring_clk`` ones from +0.2 to +42.8 ps at SS and from +4.7 to
++26.4 ps at FF (``scripts/clock_report.tcl``).
 
 6. Resets
 =========
@@ -215,14 +218,14 @@ is also clearing the second flop, which ignores ``D`` and clock edges until
 the release. A value captured there before its own clear arrives is cleared
 too, and the timed assertion path through the second flop's clear bounds
 when that happens. The release of the second flop, and its ``D`` from the
-first flop's clock arc, stay timed. Run R31's flat timing failed setup at
-SS by 7.5 ps on this path alone; with the exception, the same netlists
-read +48.9 ps at SS in ``func``. The path runs through a hold buffer on
-the second flop's ``D``, which serves the first flop's clock path: on
-R31's final top at FF, with the flow's constraints and SPEF, that path
-holds by +45.3 ps with the buffer's 35.4 ps (the second flop is clocked
-32 ps after the first), and the path from ``rst_n`` by +93.7 ps. Run R22's sign-off
-passed recovery and removal at SS, TT and FF. In ``shift``, where
+first flop's clock arc, stay timed. In the delivered top the two flops
+share one clock leaf net, and the second flop's ``D`` comes from the first
+through one inverter. With the exception, flat timing of the delivered
+netlists reads +12.9 ps of setup at SS in ``func``, on ``rst_n`` through
+the second flop's clear arc to the third flop. The sign-off
+passes recovery and removal at SS, TT and FF: the closest are the first
+flop's recovery at +192.3 ps at SS and the second flop's removal at
++14.0 ps at FF. In ``shift``, where
 ``test_mode`` bypasses the synchronizer, ``rst_n`` also reaches the third
 flop through the bypass gate, and that hold path is timed and met as well.
 
@@ -342,10 +345,10 @@ top, feed points to tile pins and cells  2.0%     given in the README's table of
                                                   against results
 ======================================== ======== ======================================
 
-Run R22 measured 1.77% on ``VDD`` and 1.56% on ``VSS`` at the top, fed
-over the 19 M9 pin shapes of each rail, against the 2.0% share. Each SRAM
+The top drops 1.76% on ``VDD`` and 1.55% on ``VSS``, fed over the 19 M9
+pin shapes of each rail, against the 2.0% share. Each SRAM
 is taken as 2.5 mW. The analysis is static, and no share is given for the
-chip's grid ahead of the feed points. Run R22 measured 134.3 mW on the
+chip's grid ahead of the feed points. The block takes 131.8 mW on the
 workload at TT, 115.1 mW of it in the SRAMs and tiles (an estimate, since
 the SRAM's power is assumed).
 
@@ -364,8 +367,8 @@ Chain   Clock        Input (west)     Output (east)     Path
                                                         alternating edges
 ======= ============ ================ ================= ==========================
 
-Run R22 counted 13,092 elements in the nine chains, 1,143 of them on the
-ring chain, and shifted every chain in simulation. The ring chain
+The nine chains hold 13,110 elements, 1,143 of them on the ring chain,
+and every chain shifts in simulation. The ring chain
 alternates rising-edge and falling-edge flops, and each of the 251 hops left
 between two rising-edge flops takes a falling-edge lockup flop
 (``DFFLQNx1``) clocked from the launching flop's clock net. It therefore
@@ -419,8 +422,8 @@ A timing model gives each clock-to-output arc one table, from the late
 analysis. The cell libraries give every input pin a capacitance range, and
 the early analysis loads each net with the low end of it, so the block's
 outputs arrive earlier in a hold analysis of the netlist than the corner's
-model says: by 4.7 to 17.9 ps at FF and 8.4 to 38.2 ps at SS on run R22's
-views (``scripts/min_view.py``). The ``_min`` companions carry those earlier arrivals (each table
+model says: by 4.80 to 18.44 ps at FF and 8.22 to 39.58 ps at SS
+(``scripts/min_view.py``). The ``_min`` companions carry those earlier arrivals (each table
 entry the lower of the two models'), and are the same as the corner's
 model in every constraint arc and in the clock-tree arcs. Read each
 corner's model with ``read_liberty -max`` and its companion with
@@ -457,11 +460,11 @@ that reads a port's slack more than 5 ps higher than the netlist fails the
 check. Its bad-input case (``tests/cases/handoff_check/run_case.sh``)
 loosens one input's setup arc by 100 ps in the SS view and delays one
 output's arcs by 20 ps in the SS companion, and must fail on both ports.
-On run R22's set the GDS and LEF agree (outline, 1,119 pins), and at SS
-and FF every data port's setup agrees within 1.12 ps, and its hold reads
-0 to 1.20 ps below the netlist's, never optimistic; at the two resets the model
-is pessimistic in setup (by 497.3 ps at ``ring_rst_n`` and 164.6 ps at
-``rst_n`` at SS). The views carry no derate: the chip's derates apply to them
+On the delivered set the GDS and LEF agree (outline, 1,119 pins), and at
+SS and FF every data port's setup agrees within 1.21 ps, and its hold reads
+0 to 1.23 ps below the netlist's, never optimistic; at the two resets the
+model is pessimistic in setup (by 757.4 ps at ``ring_rst_n`` and 157.0 ps
+at ``rst_n`` at SS). The views carry no derate: the chip's derates apply to them
 as to any cell. ``ring_rst_n`` has no removal arc, because the design's
 ``func`` constraints declare its hold false at the synchronizer; the chip
 must treat it as asynchronous (section 6.2).
@@ -473,8 +476,13 @@ The items below are open or unchecked according to the README's status,
 the list of pending sign-off items and the run records. Their figures are
 given in the README's table of targets against results.
 
-* Hold margins at the top are thin: +1.7 ps at FF in both modes (run
-  R22).
+* Hold margins at the top are thin: +4.0 ps at FF in both modes.
+* The port registers miss the specification's port skew of 30 ps at SS:
+  ``clk`` ones up to +43.1 ps from their mean and ``ring_clk`` ones up to
+  +42.8 ps (section 5). The sign-off's limit of 5% of the period is met.
+* The tiles' clock pins lie from 235.8 to 264.5 ps at SS, 28.7 ps apart.
+* The recovery targets of release 1.1 for hold buffers, placed cells and
+  the top's own power are missed (README).
 * A Liberty view read without its ``_min`` companion reads hold at the
   block's outputs too high (section 10).
 * The tile's own views are written for one analysis each: the SS view
@@ -486,7 +494,7 @@ given in the README's table of targets against results.
 * ASAP7 has no LVS deck, so LVS traces the metal to the cells' pins and
   extracts no device, and its technology LEF has no antenna rules.
 * The sign-off deck ran on a sample of the die's windows (115 of 574 at the
-  top in run R22), and markers of 16 rules that stock blocks also break are
+  top), and markers of 16 rules that stock blocks also break are
   not judged.
 * The scan shift simulation has zero delay, with both clocks in phase, and
   does not check the order of the flops within a chain.
